@@ -1,0 +1,350 @@
+Interface
+=========
+
+This chapter gives what the block shows at its ports and registers. A testbench
+can be written from it alone. The internal structure is in the specification.
+
+Ports
+-----
+
+Every port is registered at the pin inside the block. Ready outputs are low
+while the logic behind them is in reset, so no transfer is accepted then.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ===========================================================
+Port            Dir   Width  Description
+=============== ===== ====== ===========================================================
+core_clk        in    1      core clock, 851 ps
+cfg_clk         in    1      register clock, 1702 ps, core_clk divided by 2, rising edges aligned
+iommu_clk       in    1      dirty-log clock, 1250 ps, asynchronous
+net_clk         in    1      stream clock, 1000 ps, asynchronous
+scan_clk        in    1      scan shift clock, 10 ns, used only when scan_mode is 1
+core_rst_n      in    1      core reset, low active, asynchronous assertion and release
+cfg_rst_n       in    1      register reset, as above
+iommu_rst_n     in    1      dirty-log reset, as above
+net_rst_n       in    1      stream reset, as above
+scan_mode       in    1      0 in functional mode; 1 selects scan_clk for every flop
+scan_en         in    1      0 in functional mode; 1 shifts the scan chains
+scan_in         in    16     scan chain inputs
+scan_out        out   16     scan chain outputs
+=============== ===== ====== ===========================================================
+
+Host fabric (AXI5 manager, core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ===========================================================
+Port            Dir   Width  Description
+=============== ===== ====== ===========================================================
+hfi_arvalid     out   1      page read request
+hfi_arready     in    1
+hfi_araddr      out   52     host address of the page, 4 KiB aligned
+hfi_awvalid     out   1      AtomicSwap request
+hfi_awready     in    1
+hfi_awaddr      out   52     host address of the bitmap word, 8 byte aligned
+hfi_awid        out   5      16 plus the swap tag (0 to 15)
+hfi_wvalid      out   1      AtomicSwap data (all zero, not a port)
+hfi_wready      in    1
+hfi_wstrb       out   64     eight strobes of the word's byte lane, 0xFF shifted by 8 x hfi_awaddr[5:3]
+hfi_bvalid      in    1      write response
+hfi_bready      out   1      high whenever the core is out of reset
+hfi_bid         in    5
+hfi_bresp       in    2
+hfi_rvalid      in    1      read data, page beats and AtomicSwap old words
+hfi_rready      out   1      high whenever the core is out of reset
+hfi_rid         in    5
+hfi_rdata       in    512
+hfi_rresp       in    2
+hfi_rlast       in    1
+=============== ===== ====== ===========================================================
+
+The AXI fields that never change are not ports. Their values are in the
+integration notes.
+
+Dirty log (iommu_clk)
+~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ===========================================================
+Port            Dir   Width  Description
+=============== ===== ====== ===========================================================
+dlog_valid      in    1      a page number written by the guest
+dlog_ready      out   1      low when the dirty-log FIFO is full, closed or in reset
+dlog_page       in    40     guest page number
+=============== ===== ====== ===========================================================
+
+Stream (net_clk)
+~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ===========================================================
+Port            Dir   Width  Description
+=============== ===== ====== ===========================================================
+strm_valid      out   1      a beat is offered
+strm_ready      in    1      the beat is taken in the cycle in which both are high
+strm_data       out   512    header or page data
+strm_last       out   1      last beat of a page
+strm_error      out   1      with strm_last only: the receiver must discard the page
+=============== ===== ====== ===========================================================
+
+Register port (AXI4-Lite subordinate, cfg_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ====== ===========================================================
+Port            Dir   Width  Description
+=============== ===== ====== ===========================================================
+csr_awvalid     in    1
+csr_awready     out   1
+csr_awaddr      in    12     byte address; bits 1:0 are ignored
+csr_wvalid      in    1
+csr_wready      out   1
+csr_wdata       in    32
+csr_wstrb       in    4      byte strobes; only strobed bytes of a register change
+csr_bvalid      out   1
+csr_bready      in    1
+csr_bresp       out   2      OKAY, or SLVERR for an address outside the map
+csr_arvalid     in    1
+csr_arready     out   1
+csr_araddr      in    12
+csr_rvalid      out   1
+csr_rready      in    1
+csr_rdata       out   32
+csr_rresp       out   2      OKAY, or SLVERR for an address outside the map
+csr_irq         out   1      level interrupt, high while any enabled event is set
+=============== ===== ====== ===========================================================
+
+The register port takes one write and one read at a time. A write is accepted
+when both its address and its data are valid, in one cycle, and its response
+follows. A read and a write may be accepted in the same cycle; their order is
+free, because a read of a register that the write changes returns either
+value.
+
+Registers
+---------
+
+Every register is 32 bits wide at a 4-byte aligned address. Fields not listed
+read as zero and ignore writes. A write to a read-only register has no effect
+and gets OKAY. An access to an address not listed gets SLVERR, reads zero and
+changes nothing. The register reset (cfg_rst_n) sets every field to its reset
+value. Counters belong to the core and are cleared by core_rst_n only.
+
+======= ================= ====== ======== ============================================================
+Offset  Name              Access Reset    Fields
+======= ================= ====== ======== ============================================================
+0x000   ID                RO     see text [31:16] 0x4D50, [15:8] version 0x01, [7:0] number of slots
+0x004   CONTROL           RW     0        [0] START (write 1, reads 0), [1] STOP (write 1, reads 0), [2] PAUSE
+0x008   STATUS            RO     0        [0] PASS_ACTIVE, [1] START_PENDING
+0x00C   EVENTS            W1C    0        [0] PASS_DONE, [1] STREAM_LOST, [2] LOG_LOST, [3] CORE_RESET_SEEN, [4] FABRIC_ERROR
+0x010   IRQ_ENABLE        RW     0        [4:0] one enable for each bit of EVENTS
+0x020   BITMAP_BASE_LO    RW     0        [31:3] host address bits 31:3 of bitmap word 0
+0x024   BITMAP_BASE_HI    RW     0        [19:0] host address bits 51:32
+0x028   GUEST_BASE_LO     RW     0        [31:12] host address bits 31:12 of guest page 0
+0x02C   GUEST_BASE_HI     RW     0        [19:0] host address bits 51:32
+0x030   WINDOW_FIRST_LO   RW     0        [31:0] index of the first bitmap word of the window, bits 31:0
+0x034   WINDOW_FIRST_HI   RW     0        [1:0] bits 33:32 of that index
+0x038   WINDOW_WORDS      RW     0        [31:0] number of bitmap words in the window
+0x03C   GENERATION        RW     0        [23:0] pass generation carried by every page of the pass
+0x040   WORDS_HARVESTED   RO     0        bitmap words landed in the segment buffer
+0x044   DESCRIPTORS       RO     0        descriptors written to the descriptor queue
+0x048   DUPLICATE_HITS    RO     0        descriptors dropped because their page was in flight
+0x04C   MARKS             RO     0        dirty-log marks taken from the FIFO
+0x050   MARK_HITS         RO     0        marks that set a slot's redirtied bit
+0x054   REQUEUES          RO     0        completions that sent a slot back to WAIT
+0x058   PAGES_READ        RO     0        page read requests issued (hfi_ar handshakes)
+0x05C   PAGES_SENT        RO     0        pages whose last beat was taken on the stream
+0x060   SWAP_ERRORS       RO     0        AtomicSwaps with an error on R or B
+0x064   READ_ERRORS       RO     0        page reads with an error on any beat
+======= ================= ====== ======== ============================================================
+
+Counters are 32 bits and wrap. PAGES_SENT counts a page once its buffer is
+freed, which the core sees a few cycles after its last beat. Pages discarded
+after a stream reset are not counted.
+
+An event bit is set by its cause and cleared by writing 1 to it. A cause in the
+same cycle as the clearing write wins. csr_irq is the OR of the events that
+IRQ_ENABLE enables, registered in cfg_clk.
+
+Pass control
+------------
+
+A pass sweeps the window once. Writing START sets START_PENDING. The pass
+starts when the previous pass has ended and the descriptor queue and the issue
+pipeline are empty. At that moment the core copies BITMAP_BASE, GUEST_BASE,
+WINDOW_FIRST, WINDOW_WORDS and GENERATION, START_PENDING falls and PASS_ACTIVE
+rises. Registers written later take effect at the next pass. Slots of the
+previous pass may still be in flight, because their records hold their host
+addresses. A second START while one is pending has no further effect.
+
+PASS_ACTIVE stays high until the last harvested word has been walked. Then
+PASS_DONE is set. A window of zero words starts and ends at once.
+
+PAUSE holds the pass. While it is 1 no new AtomicSwap is issued and no new
+descriptor is written. AtomicSwaps already issued land, and slots, reads and
+the stream go on. When PAUSE returns to 0 the pass goes on from the next bit,
+so no page is skipped or repeated.
+
+STOP ends the pass early. It cancels a pending start. No new AtomicSwap is
+issued; words whose AtomicSwaps are outstanding still land and every word that
+has landed is walked, since its bitmap bits are already cleared. The pass then
+ends as above. A write with START and STOP both set stops the current pass and
+leaves the new start pending.
+
+Data and addresses
+~~~~~~~~~~~~~~~~~~
+
+Word i of the window (i from 0 to WINDOW_WORDS - 1) has index
+w = WINDOW_FIRST + i modulo 2^34 and host address BITMAP_BASE + 8w modulo 2^52.
+Bit b of word w stands for guest page p = 64w + b. The host address of page p
+is GUEST_BASE + 4096p modulo 2^52, computed when the page is claimed.
+
+The walker takes the words of the window in ascending order and the bits of a
+word from bit 0 upwards, so descriptors are written in ascending page order.
+
+Host fabric use
+---------------
+
+AtomicSwaps
+~~~~~~~~~~~
+
+Each bitmap word is swapped to zero with one AtomicSwap of 8 bytes: hfi_awid
+is 16 plus a free tag, hfi_wstrb selects the word's lane, and the data is
+zero. Up to 16 are outstanding. AW and W are offered together and each is held
+until its own handshake. The old word returns on R with hfi_rid equal to the
+request's ID, in lane hfi_awaddr[5:3] of hfi_rdata, with hfi_rlast high, and
+the response on B with the same ID. The word is landed when both have
+arrived, in either order. A tag is reused only after that.
+
+If hfi_rresp or hfi_bresp of a swap is not OKAY, the old word is unknown. The
+word then lands as all ones, so every page of the word is sent, SWAP_ERRORS
+counts it and FABRIC_ERROR is set.
+
+Page reads
+~~~~~~~~~~
+
+Each page is read with one burst: ARID 0, 64 beats of 64 bytes. Up to four
+bursts are outstanding (16 KiB), one for each free page buffer. Their beats
+return in order on ID 0 and may interleave beat by beat with AtomicSwap
+responses. If any beat of a burst has hfi_rresp other than OKAY, the page is
+still sent, with strm_error on its last beat; READ_ERRORS counts it and
+FABRIC_ERROR is set. The slot completes as usual.
+
+Responses with an ID that is not outstanding are not expected from a
+compliant fabric and are ignored.
+
+Stream
+------
+
+Each page goes out as one header beat and 64 data beats, back to back when the
+receiver is ready. strm_last marks the 64th data beat. Once strm_valid is high
+it stays high, with the same beat, until the beat is taken, except in a reset.
+
+Header beat fields of strm_data:
+
+======== ====== ============================================================
+Bits     Width  Field
+======== ====== ============================================================
+39:0     40     guest page number
+63:40    24     pass generation
+111:64   48     stream sequence
+112      1      requeued copy: the page was read again after a redirtying mark or duplicate
+511:113  399    zero
+======== ====== ============================================================
+
+Data beat k (1 to 64) carries bytes 64(k-1) to 64(k-1)+63 of the page, byte j
+of the beat in strm_data[8j+7:8j], as the host fabric returned it.
+
+The stream sequence is a 48-bit count of page reads, assigned when the read is
+issued and cleared by a core reset. Pages leave in the order in which their
+reads were issued, so consecutive pages carry consecutive sequences, and a
+later copy of a page always carries a larger sequence. A stream reset discards
+the pages in staging and in flight, so a gap in the sequence follows it.
+
+Dirty log
+---------
+
+The IOMMU offers at most one page number per iommu_clk cycle. Marks are never
+dropped while the block is out of reset; when the FIFO is full, dlog_ready is
+low. A mark on a page that is not in flight has no effect beyond the MARKS
+count, because the integration notes require the same write to set the page's
+bitmap bit, so a later pass sends the page.
+
+Slot behaviour seen at the ports
+--------------------------------
+
+A descriptor whose page is already in flight in a slot is dropped. If that
+slot's read has started, its redirtied bit is set. A mark on a page whose read
+has started sets the redirtied bit, unless the slot is already on its
+requeued copy. A mark on a page that is claimed but not yet read is ignored,
+since the read that follows sees the new data. When the last beat of a
+redirtied page lands, the page is read again and sent again as a requeued
+copy. So a page written while it was being read leaves at least once more,
+and a page is requeued by marks at most once for each claim.
+
+Where requests meet
+-------------------
+
+============================================ =================================================================
+Case                                         Outcome
+============================================ =================================================================
+mark and completion on one slot, one cycle    the mark counts: a slot in READ and not on its requeued copy
+                                              completes as redirtied and is read again
+duplicate descriptor hit and completion on    the hit counts: the slot goes back to WAIT, is read again, and
+one slot, one cycle                           the descriptor is dropped
+claim and requeue push the read queue in one  the requeue goes first; the claim waits one cycle
+cycle
+AtomicSwap word lands while the walker        the landing word takes the write port; the clear follows in a
+clears a bit                                  later cycle
+register write during a pass                  the pass keeps its copy; the value applies at the next start
+START while a pass is active or pending       one start stays pending until the pass has ended and the
+                                              queue is empty
+duplicate descriptors of one page             each finds the page in flight and is dropped
+R beats of ID 0 and of swap IDs interleaved   each beat goes to its own page buffer or word, in order
+mark and claim of the same page, one cycle    the mark is ignored, because the claimed slot is read later
+register read and write, one cycle            order free; the read returns the old or the new value
+============================================ =================================================================
+
+Resets
+------
+
+Each reset input must stay low for at least 32 ns. That covers two cycles of
+its own synchronizer, the synchronizer of every other clock that must see it
+(cfg_clk is the slowest at 1702 ps) and the clear handshake of each crossing
+FIFO, with margin. Resets may be asserted alone or together in any order, and
+at power-up all four are asserted together. A reset takes effect two cycles of
+its clock after the input falls and ends two cycles after it rises. Each
+crossing FIFO stays empty and closed on both sides until both sides have seen
+the clear, however the resets overlap.
+
+============ ====================================================================================
+Reset alone  Effect
+============ ====================================================================================
+core_rst_n   Every core function stops and is cleared: pass, slots, queues, counters and the
+             stream sequence. AXI requests and hfi_rready and hfi_bready drop. The stream side
+             ends a page that it has begun with one beat carrying strm_last and strm_error, and
+             empties staging; its next beat is a header. CORE_RESET_SEEN is set, because dirty
+             bits of words whose AtomicSwaps were outstanding are lost. The register values stay.
+cfg_rst_n    The registers, events and IRQ enables are cleared and csr_irq falls. A running pass
+             goes on with its copy of the window. No start or stop is seen because of the reset,
+             neither during it nor after it.
+iommu_rst_n  The dirty-log FIFO is emptied on both sides and LOG_LOST is set, because marks were
+             dropped. dlog_ready is low until the FIFO has reopened.
+net_rst_n    strm_valid drops in the next net_clk cycle. Staging is emptied, STREAM_LOST is set and
+             the pass stops as with STOP. Page reads outstanding at the reset are read to the
+             end and discarded, and their slots complete. Staging reopens only after that, and
+             its first beat is a header. Pages that were in staging or in flight are not sent.
+============ ====================================================================================
+
+While cfg_rst_n or core_rst_n is active, the core follows the register side's
+START and STOP requests without acting on them, so neither reset starts or
+stops a pass on its own.
+
+After CORE_RESET_SEEN or STREAM_LOST, and after FABRIC_ERROR, software must mark
+the whole window dirty again before the next pass; after LOG_LOST it must do
+the same for the pages that the IOMMU logged during the reset.
+
+Throughput
+----------
+
+In steady state the block sends one page every 65 net_clk cycles, header
+included, with the receiver always ready and a host read latency of up to about
+130 ns. It issues up to four page reads (16 KiB) at a time and drains one
+dirty-log mark per core cycle.
