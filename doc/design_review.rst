@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviews that had no part in
+it. They worked concrete cases through the plan, recomputed its budgets and
+reported only faults that they could show. Each row below gives such a case
+and the fix that the plan then took. A second review of the revised plan and
+the Interface chapter found the five cases R2-1 to R2-5, whose fixes now stand
+in the Interface chapter. The reviews also recomputed the area, the macro fit,
+the pin counts of each edge, the throughput against host read latency and the
+-70 ps clock groups, and found them within budget.
+
+No row is covered yet. Each waits for the run named in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A page written every 2 us is marked during each read and requeued at
+       each completion. Once more such pages than slots are in flight, no slot
+       frees, the descriptor queue fills and the pass stalls while the stream
+       repeats the same pages.
+     - serious
+     - Hits in WAIT are ignored, and marks requeue a slot at most once for each
+       claim. Each write that the IOMMU logs must also set the page's bitmap
+       bit, so the next pass sends the page.
+     - +test=marks with a hot-page set larger than the slot count, which must
+       finish its pass; page_lifecycle (requeue bound, no deadlock)
+     - to be run
+   * - DR-2
+     - A claim and a requeue write two records through the one write port of
+       the record macro in the same cycle. One write is lost and a page goes
+       out under another page's header. A landing AtomicSwap word and a walker
+       clear meet in the same way at the segment buffer.
+     - serious
+     - The stream sequence comes from a counter at read issue and travels in
+       the header FIFO. The record is written only at claim. I4 waits one cycle
+       when a requeue pushes the read queue. The walker's clear yields to a
+       landing word.
+     - slot_pipeline (one writer per write port per cycle); assertions on both
+       write ports in +test=marks and +test=duplicates
+     - to be run
+   * - DR-3
+     - A 24-bit sequence wraps after 2^24 pages (64 GiB), inside one pass of a
+       large guest, and a later copy of a page then carries a smaller sequence.
+     - moderate
+     - The sequence is 48 bits in the header. The record holds the host frame
+       and the pass generation.
+     - scoreboard check of rising sequences in +test=workload and +test=marks;
+       page_lifecycle (a later copy carries a later sequence)
+     - to be run
+   * - DR-4
+     - A duplicate descriptor hits a slot at I2, and the slot completes in the
+       cycle of I4. The descriptor is dropped and the slot is freed, and the
+       page, whose bitmap bit that harvest cleared, is not sent again.
+     - serious
+     - Completion, mark hit and issue hit on one slot in one cycle go through
+       one next-state function. A hit on a completing slot counts and requeues
+       the slot.
+     - slot_pipeline; +test=duplicates with same-cycle completions and a cover
+       property
+     - to be run
+   * - DR-5
+     - After a start and a stop, a register reset clears the stop toggle and
+       the core sees an edge that stops the next pass. A core reset clears the
+       core's copy of the start toggle and a pass starts by itself.
+     - serious
+     - While the register side or the core is in reset, the core's copy of each
+       toggle follows the toggle.
+     - +test=reset_cfg_iommu and +test=reset_core, which check that no pass
+       starts or stops by itself
+     - to be run
+   * - DR-6
+     - A core reset with two bursts and sixteen AtomicSwaps outstanding. Their
+       responses arrive after the reset, fill the next page buffer under a new
+       header and land old words under reused IDs.
+     - serious
+     - core_rst_n must also reset the fabric interface unit's port, which
+       discards outstanding responses. The sticky CORE_RESET_SEEN event tells
+       software to mark the window dirty again.
+     - +test=reset_core with the fabric model discarding outstanding
+       transactions, and no mismatched page in the scoreboard
+     - to be run
+   * - DR-7
+     - A net reset at data beat 30 with strm_ready low clears the framer before
+       a last beat is taken, and the receiver takes the next header as beat 31.
+     - moderate
+     - A net reset drops strm_valid and the first beat after it is a header.
+       net_rst_n must also reset the transport's receive side. A core reset
+       alone ends the page with strm_last and strm_error.
+     - +test=reset_net and +test=reset_core, which check the first beat after
+       each reset
+     - to be run
+   * - DR-8
+     - core_clk to the east end on an M7 trunk with a repeater every 40 um
+       takes about 450 ps of insertion against 380 ps. M7 is vertical in this
+       kit, so an east-west trunk on it cannot be routed.
+     - serious
+     - An M6 trunk with double width and spacing and a BUFx16f about every 110
+       um, an insertion budget of 350 ps at the east end, and western sinks
+       padded to match.
+     - insertion and skew scripts on the first clock tree, at SS and FF
+     - to be run
+   * - DR-9
+     - With a registered strm_ready the output register cannot tell whether its
+       beat was taken, and it sends the beat twice or drops valid. On
+       hfi_arready a repeated AR fetches into a page buffer that is not
+       reserved.
+     - serious
+     - Each ready drives the load enable of its output register through a
+       buffer tree, with the skid buffer behind it. strm_ready enters at the
+       middle of the stream pins.
+     - +test=backpressure at full rate with the protocol checker; signoff slack
+       on the placed ready paths
+     - to be run
+   * - DR-10
+     - With 60 ps of skew in core_clk, the AR and R registers at one end of the
+       north edge and the AW, W and B registers at the other miss sign-off's
+       port-register window of 42.5 ps by 6 to 19 ps.
+     - moderate
+     - The port registers of each interface lie within 30 ps of their domain's
+       mean arrival.
+     - signoff clocks; skew script on the first clock tree
+     - to be run
+   * - DR-11
+     - The stage budget assumed 45 ps of clock-to-output and no skew. A scan
+       flop at SS gives 80 to 95 ps, and a stage sized to 710 ps misses by
+       about 115 ps.
+     - moderate
+     - A stage budget of 595 ps, derived in the Specification under Budgets.
+     - signoff slack at SS, with scan flops, clock gates, OCV and uncertainty
+     - to be run
+   * - DR-12
+     - The 3% IR limit is stated at SS, where the share of the supply grows by
+       1.23. A grid designed to 2.6% at typical reads about 3.2% at SS.
+     - moderate
+     - IR drop is judged at SS, and the grid is designed to 2.4% at typical.
+     - signoff ir with the power corner at SS
+     - to be run
+   * - R2-1
+     - A net reset empties staging while four bursts are outstanding. Their
+       beats arrive after staging has reopened and fill buffers under the
+       headers of new pages.
+     - serious
+     - Bursts outstanding at a net reset are received to their last beat and
+       discarded, and staging reopens only after that.
+     - +test=reset_net with four bursts outstanding; page_lifecycle
+     - to be run
+   * - R2-2
+     - Pages in staging or in flight at a net reset are discarded. Their bitmap
+       bits are already clear, so no later pass sends them.
+     - serious
+     - STREAM_LOST is sticky, and software must mark the window dirty again
+       before the next pass.
+     - page_lifecycle; +test=reset_net
+     - to be run
+   * - R2-3
+     - A new pass starts while descriptors of the previous pass are queued.
+       They are claimed with the new guest base and read from the wrong host
+       addresses.
+     - serious
+     - The core's copy of the window registers loads only when the walker is
+       done and the descriptor queue and the issue pipeline are empty.
+     - +test=window and +test=pause_stop
+     - to be run
+   * - R2-4
+     - AtomicSwap responses return out of order. Words stored in the order they
+       return are walked as if in window order, and their bits are sent as the
+       wrong pages.
+     - serious
+     - Each word is written at the address reserved for its request, which the
+       response ID selects, and a half goes to the walker only when all its
+       words have landed.
+     - +test=workload and +test=window with responses out of order
+     - to be run
+   * - R2-5
+     - No reset has a minimum length and a clear is not acknowledged. A short
+       reset on one side of a crossing FIFO is missed by the other side, which
+       keeps its pointer and reopens on stale entries.
+     - serious
+     - Every reset is held at least 32 ns, and every crossing FIFO is cleared
+       by a four-phase handshake.
+     - +test=reset_core, +test=reset_net and +test=reset_cfg_iommu at 32 ns in
+       each cycle of a crossing; +test=reset_all from a random start
+     - to be run
