@@ -7,13 +7,20 @@
             {"port": "cfg_clk", "period_ns": 1.702, "target_ns": 1.702},
             {"port": "iommu_clk", "period_ns": 1.25, "target_ns": 1.25},
             {"port": "net_clk", "period_ns": 1.0, "target_ns": 1.0},
-            {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}],
+            {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}],
  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false},
                  {"port": "iommu_rst_n", "active": "low", "sync": false},
                  {"port": "net_rst_n", "active": "low", "sync": false}],
- "bench": {"top": "mps_tb", "files": ["macros/fakeregfile_128x64.sv", "macros/fakeregfile_64x64.sv", "tb/mps_tb.sv"], "inc": [], "data": [],
-           "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload"]},
+ "bench": {"top": "mps_tb",
+           "files": ["macros/fakeregfile_128x64.sv", "macros/fakeregfile_64x64.sv",
+                     "tb/mps_model.sv", "tb/mps_reset_window.sv", "tb/mps_host_fabric.sv", "tb/mps_axi_checker.sv",
+                     "tb/mps_csr_master.sv", "tb/mps_csr_checker.sv", "tb/mps_stream_receiver.sv",
+                     "tb/mps_stream_checker.sv", "tb/mps_guest_writer.sv", "tb/mps_tb.sv"],
+           "inc": ["tb"], "data": [], "seconds": 40, "timescale": "1ns/1ps",
+           "plusargs": ["+test=workload", "+test=marks", "+test=duplicates", "+test=backpressure", "+test=errors",
+                        "+test=pause_stop", "+test=window", "+test=reset_core", "+test=reset_net",
+                        "+test=reset_cfg_iommu", "+test=reset_all"]},
  "spec": "doc/specification.rst", "model": "tb/mps_model.sv",
  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"], "platform": "asap7",
  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/mps_func.sdc"]},
