@@ -327,10 +327,11 @@ cfg_rst_n    The registers, events and IRQ enables are cleared and csr_irq falls
              neither during it nor after it.
 iommu_rst_n  The dirty-log FIFO is emptied on both sides and LOG_LOST is set, because marks were
              dropped. dlog_ready is low until the FIFO has reopened.
-net_rst_n    strm_valid drops in the next net_clk cycle. Staging is emptied, STREAM_LOST is set and
-             the pass stops as with STOP. Page reads outstanding at the reset are read to the
-             end and discarded, and their slots complete. Staging reopens only after that, and
-             its first beat is a header. Pages that were in staging or in flight are not sent.
+net_rst_n    strm_valid falls at the third net_clk edge after the input falls (two synchronizer
+             stages and the output register). Staging is emptied, STREAM_LOST is set and the pass
+             stops as with STOP. Page reads outstanding at the reset are read to the end and
+             discarded, and their slots complete. Staging reopens only after that, and its first
+             beat is a header. Pages that were in staging or in flight are not sent.
 ============ ====================================================================================
 
 While cfg_rst_n or core_rst_n is active, the core follows the register side's
