@@ -1,0 +1,28 @@
+#!/bin/bash
+# Runs one bench test in Poppy: tools/run_bench.sh TEST [PLUSARGS...]
+# The RTL and bench file lists come from design.json; the kit's cell models stand in for the cells
+# that the RTL wrappers instantiate.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+test=${1:-workload}
+shift || true
+out=build/bench/$test
+mkdir -p "$out"
+
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+python3 - "$out/files.f" "$cells" <<'EOF'
+import json, sys
+design = json.load(open("design.json"))
+bench = design["bench"]
+lines = ["+incdir+" + d for d in design.get("inc", []) + bench.get("inc", [])]
+for cell in ("asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v"):
+    lines.append("-v " + sys.argv[2] + "/" + cell)
+lines += design["files"] + bench["files"]
+open(sys.argv[1], "w").write("\n".join(lines) + "\n")
+EOF
+
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+poppy sim --timescale 1ns/1ps --top mps_tb -f "$out/files.f" --threads 2 --cache build/bench/cache \
+  +test="$test" "$@" +period_ns="$period" 2>&1 | tee "$out/run.log"
