@@ -318,8 +318,12 @@ after its reset. The core raises a request only while the acknowledge is low,
 so it never takes a late acknowledge for a new request. The iommu side zeroes
 its write pointer while it sees the request, and the core zeroes its read
 pointer when it sees the acknowledge. Neither reset zeroes a pointer
-directly. A core reset starts the handshake during the reset, and the
-request phase ends after the reset.
+directly. A core reset holds the request high for its whole length, which
+closes the dirty-log side during the reset and gives the handshake a known
+state from power-up. The request phase ends after the reset. An acknowledge
+left high by an earlier clear is then harmless only because a reset of the
+minimum length outlasts the request's way through the synchronizer, so this
+handshake relies on that minimum.
 
 Host fabric paths
 -----------------
