@@ -1,22 +1,33 @@
 include tools/tools.mk
+include tools/checks.mk
 
 BUILD ?= build/mps
-SLOTS ?= 64
+# the slot count is the RTL's; set SLOTS only for a sizing run
+SLOTS ?= $(shell sed -n 's/^ *parameter int SLOTS = \([0-9]*\)$$/\1/p' rtl/mps.sv)
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*)
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: synth floorplan pdn scan place flow model sim signoff-function signoff-early check-floorplan check-floorplan-selftest picture ci FORCE
+.PHONY: all synth floorplan pdn scan place cts route final flow model sim signoff-function signoff-early signoff-routed check-floorplan check-floorplan-selftest clock-report cell-report report-selftest picture picture-routed ci FORCE
+.DEFAULT_GOAL := all
 
+all: final
 synth: $(BUILD)/synth/mps.v
 floorplan: $(BUILD)/floorplan/mps.odb
 pdn: $(BUILD)/pdn/mps.odb
 scan: $(BUILD)/scan/mps.odb
 place: $(BUILD)/place/mps.odb
-flow: place
+cts: $(BUILD)/cts/mps.odb
+route: $(BUILD)/route/mps.odb
+final: $(BUILD)/final/mps.gds $(BUILD)/final/mps.v $(BUILD)/final/mps_slow.lib $(BUILD)/final/mps_fast.lib
+flow: route
 
 # Each stage hangs on a stamp of its inputs' content, which is rewritten only when that content changes,
 # so a stage is redone for new content and never for a new date alone.
@@ -58,6 +69,39 @@ $(BUILD)/place/mps.odb: $(BUILD)/place/inputs.sha256
 
 $(BUILD)/place/mps.def: $(BUILD)/place/mps.odb
 
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/mps.odb flow/config.tcl flow/cts.tcl $(CONSTRAINTS) FORCE
+	$(call content_stamp)
+
+$(BUILD)/cts/mps.odb: $(BUILD)/cts/inputs.sha256
+	$(call layout_stage,flow/cts.tcl,$(@D)/cts.log)
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/mps.odb flow/config.tcl flow/route.tcl $(CONSTRAINTS) FORCE
+	$(call content_stamp)
+
+$(BUILD)/route/mps.odb: $(BUILD)/route/inputs.sha256
+	$(call layout_stage,flow/route.tcl,$(@D)/route.log)
+
+$(BUILD)/route/mps.def $(BUILD)/route/mps.spef: $(BUILD)/route/mps.odb
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef flow/config.tcl flow/final.tcl flow/view.tcl $(CONSTRAINTS) FORCE
+	$(call content_stamp)
+
+$(BUILD)/final/mps.v $(BUILD)/final/mps.lef $(BUILD)/final/mps.sdc $(BUILD)/final/mps.spef &: $(BUILD)/final/inputs.sha256
+	$(call layout_stage,flow/final.tcl,$(BUILD)/final/final.log)
+
+# each corner's timing view in a session of its own
+$(BUILD)/final/mps_%.lib: $(BUILD)/final/inputs.sha256
+	VIEW_CORNER=$* $(call layout_stage,flow/view.tcl,$(BUILD)/final/view_$*.log)
+
+# the register files have no layout and stay black boxes
+$(BUILD)/final/gds.sha256: $(BUILD)/route/mps.def scripts/def_to_gds.py FORCE
+	$(call content_stamp)
+
+$(BUILD)/final/mps.gds: $(BUILD)/final/gds.sha256
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/def_to_gds.py -rd in_def=$(BUILD)/route/mps.def -rd out=$@ -rd top=mps \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fakeregfile_.*' \
+	  > $(BUILD)/final/gds.log
+
 model:
 	model/run.sh
 
@@ -82,12 +126,42 @@ check-floorplan-selftest:
 	@grep -e '^FAIL' $(BUILD)/selftest/check.log
 	@for item in macro_orientation macro_halo pin_sides routing_layers; do grep -q "^FAIL $$item" $(BUILD)/selftest/check.log || { echo "not refused: $$item"; exit 1; }; done
 
+# own measures of the routed layout: clock insertion, skew and schedule at each corner; utilization, threshold mix, hold buffers
+clock-report: $(BUILD)/route/mps.def $(BUILD)/route/mps.spef
+	@status=0; for corner in slow fast; do \
+	  CHECK_DEF=$(BUILD)/route/mps.def CHECK_SPEF=$(BUILD)/route/mps.spef CHECK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
+	    > $(BUILD)/route/clocks_$$corner.rpt || status=1; \
+	  grep -h -e '^PASS' -e '^FAIL' $(BUILD)/route/clocks_$$corner.rpt; \
+	done; exit $$status
+
+cell-report: $(BUILD)/route/mps.def
+	@CHECK_DEF=$< $(OPENROAD) scripts/cell_report.tcl > $(BUILD)/route/cells.rpt; status=$$?; \
+	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/route/cells.rpt; exit $$status
+
+# both reports must refuse their bad cases
+report-selftest:
+	@mkdir -p $(BUILD)/selftest
+	! CHECK_REPORT=tests/cases/clock_report_bad.rpt $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/selftest/clock_report.log
+	! CHECK_DEF=tests/cases/cells_bad.def $(OPENROAD) scripts/cell_report.tcl > $(BUILD)/selftest/cell_report.log
+	@for item in 'insertion slow  core_clk' 'skew      slow  net_clk' 'schedule slow net_sram_clk: missing'; do \
+	  grep -q "^FAIL $$item" $(BUILD)/selftest/clock_report.log || { echo "not refused: $$item"; exit 1; }; done
+	@for item in utilization slvt_share hold_buffers; do \
+	  grep -q "^FAIL $$item" $(BUILD)/selftest/cell_report.log || { echo "not refused: $$item"; exit 1; }; done
+	@grep -h '^FAIL' $(BUILD)/selftest/clock_report.log $(BUILD)/selftest/cell_report.log
+
+signoff-routed: $(BUILD)/route/mps.def
+	signoff run signoff/mps.toml --only slack,electrical,clocks --out build/signoff-pd
+
+picture-routed: $(BUILD)/route/mps.def
+	CHECK_DEF=$< PICTURE=$(BUILD)/route/mps_routed.png $(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/route/picture.log
+	convert $(BUILD)/route/mps_routed.png -resize 1400x -colors 64 runs/mps_routed.png
+
 picture: $(BUILD)/place/mps.def
 	CHECK_DEF=$< PICTURE=$(BUILD)/place/mps_placed.png $(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/place/picture.log
 	convert $(BUILD)/place/mps_placed.png -resize 1400x -colors 64 runs/mps_placed.png
 
 signoff-function:
-	signoff run signoff/mps.toml --only lock,design,bench
+	signoff run signoff/mps.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 ci:
 	scripts/ci.sh

@@ -20,7 +20,7 @@
            "inc": ["tb"], "data": [], "seconds": 40, "timescale": "1ns/1ps",
            "plusargs": ["+test=workload", "+test=marks", "+test=duplicates", "+test=backpressure", "+test=errors",
                         "+test=pause_stop", "+test=window", "+test=reset_core", "+test=reset_net",
-                        "+test=reset_cfg_iommu", "+test=reset_all"]},
+                        "+test=reset_cfg_iommu", "+test=reset_all", "+test=scan_clock"]},
  "spec": "doc/specification.rst", "model": "tb/mps_model.sv",
  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"], "platform": "asap7",
  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/mps_func.sdc"]},
