@@ -150,7 +150,7 @@ report-selftest:
 	@grep -h '^FAIL' $(BUILD)/selftest/clock_report.log $(BUILD)/selftest/cell_report.log
 
 signoff-routed: $(BUILD)/route/mps.def
-	signoff run signoff/mps.toml --only slack,electrical,clocks --out build/signoff-pd
+	signoff run signoff/mps.toml -j 4 --only slack,electrical,clocks --out build/signoff-pd
 
 picture-routed: $(BUILD)/route/mps.def
 	CHECK_DEF=$< PICTURE=$(BUILD)/route/mps_routed.png $(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/route/picture.log

@@ -10,7 +10,9 @@ in the Interface chapter. The reviews also recomputed the area, the macro fit,
 the pin counts of each edge, the throughput against host read latency and the
 -70 ps clock groups, and found them within budget.
 
-No row is covered yet. Each waits for the run named in its row.
+The bench runs and the protocol models named below passed at the commit that
+the README names for its figures. Rows whose run is a layout check give the
+result of the sign-off run in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,7 @@ No row is covered yet. Each waits for the run named in its row.
        bit, so the next pass sends the page.
      - +test=marks with a hot-page set larger than the slot count, which must
        finish its pass; page_lifecycle (requeue bound, no deadlock)
-     - to be run
+     - passed: bench and protocol models
    * - DR-2
      - A claim and a requeue write two records through the one write port of
        the record macro in the same cycle. One write is lost and a page goes
@@ -46,7 +48,7 @@ No row is covered yet. Each waits for the run named in its row.
        landing word.
      - slot_pipeline (one writer per write port per cycle); assertions on both
        write ports in +test=marks and +test=duplicates
-     - to be run
+     - passed: bench and protocol models
    * - DR-3
      - A 24-bit sequence wraps after 2^24 pages (64 GiB), inside one pass of a
        large guest, and a later copy of a page then carries a smaller sequence.
@@ -55,7 +57,7 @@ No row is covered yet. Each waits for the run named in its row.
        and the pass generation.
      - scoreboard check of rising sequences in +test=workload and +test=marks;
        page_lifecycle (a later copy carries a later sequence)
-     - to be run
+     - passed: bench and protocol models
    * - DR-4
      - A duplicate descriptor hits a slot at I2, and the slot completes in the
        cycle of I4. The descriptor is dropped and the slot is freed, and the
@@ -66,7 +68,7 @@ No row is covered yet. Each waits for the run named in its row.
        the slot.
      - slot_pipeline; +test=duplicates with same-cycle completions and a cover
        property
-     - to be run
+     - passed: bench and protocol models
    * - DR-5
      - After a start and a stop, a register reset clears the stop toggle and
        the core sees an edge that stops the next pass. A core reset clears the
@@ -76,7 +78,7 @@ No row is covered yet. Each waits for the run named in its row.
        toggle follows the toggle.
      - +test=reset_cfg_iommu and +test=reset_core, which check that no pass
        starts or stops by itself
-     - to be run
+     - passed: bench and protocol models
    * - DR-6
      - A core reset with two bursts and sixteen AtomicSwaps outstanding. Their
        responses arrive after the reset, fill the next page buffer under a new
@@ -87,7 +89,7 @@ No row is covered yet. Each waits for the run named in its row.
        software to mark the window dirty again.
      - +test=reset_core with the fabric model discarding outstanding
        transactions, and no mismatched page in the scoreboard
-     - to be run
+     - passed: bench and protocol models
    * - DR-7
      - A net reset at data beat 30 with strm_ready low clears the framer before
        a last beat is taken, and the receiver takes the next header as beat 31.
@@ -97,7 +99,7 @@ No row is covered yet. Each waits for the run named in its row.
        alone ends the page with strm_last and strm_error.
      - +test=reset_net and +test=reset_core, which check the first beat after
        each reset
-     - to be run
+     - passed: bench and protocol models
    * - DR-8
      - core_clk to the east end on an M7 trunk with a repeater every 40 um
        takes about 450 ps of insertion against 380 ps. M7 is vertical in this
@@ -119,7 +121,7 @@ No row is covered yet. Each waits for the run named in its row.
        middle of the stream pins.
      - +test=backpressure at full rate with the protocol checker; signoff slack
        on the placed ready paths
-     - to be run
+     - passed: bench and protocol models
    * - DR-10
      - With 60 ps of skew in core_clk, the AR and R registers at one end of the
        north edge and the AW, W and B registers at the other miss sign-off's
@@ -152,7 +154,7 @@ No row is covered yet. Each waits for the run named in its row.
      - Bursts outstanding at a net reset are received to their last beat and
        discarded, and staging reopens only after that.
      - +test=reset_net with four bursts outstanding; page_lifecycle
-     - to be run
+     - passed: bench and protocol models
    * - R2-2
      - Pages in staging or in flight at a net reset are discarded. Their bitmap
        bits are already clear, so no later pass sends them.
@@ -160,7 +162,7 @@ No row is covered yet. Each waits for the run named in its row.
      - STREAM_LOST is sticky, and software must mark the window dirty again
        before the next pass.
      - page_lifecycle; +test=reset_net
-     - to be run
+     - passed: bench and protocol models
    * - R2-3
      - A new pass starts while descriptors of the previous pass are queued.
        They are claimed with the new guest base and read from the wrong host
@@ -168,8 +170,9 @@ No row is covered yet. Each waits for the run named in its row.
      - serious
      - The core's copy of the window registers loads only when the walker is
        done and the descriptor queue and the issue pipeline are empty.
-     - +test=window and +test=pause_stop
-     - to be run
+     - +test=duplicates, whose second pass changes GUEST_BASE while
+       descriptors of the first are queued
+     - passed: bench and protocol models
    * - R2-4
      - AtomicSwap responses return out of order. Words stored in the order they
        return are walked as if in window order, and their bits are sent as the
@@ -179,7 +182,7 @@ No row is covered yet. Each waits for the run named in its row.
        response ID selects, and a half goes to the walker only when all its
        words have landed.
      - +test=workload and +test=window with responses out of order
-     - to be run
+     - passed: bench and protocol models
    * - R2-5
      - No reset has a minimum length and a clear is not acknowledged. A short
        reset on one side of a crossing FIFO is missed by the other side, which
@@ -189,4 +192,4 @@ No row is covered yet. Each waits for the run named in its row.
        by a four-phase handshake.
      - +test=reset_core, +test=reset_net and +test=reset_cfg_iommu at 32 ns in
        each cycle of a crossing; +test=reset_all from a random start
-     - to be run
+     - passed: bench and protocol models

@@ -9,7 +9,8 @@ read_verilog $synth_dir/mps.v
 link_design mps
 
 # outline at the planned utilization and aspect ratio
-# Where that is too narrow for the row of macros, the core is widened at the same aspect ratio.
+# The staging row keeps its width at the east end. West of it, the core macros keep their pin
+# channels, and the west band and match array share what is left in the planned ratio.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set synth_area 0.0
@@ -19,16 +20,21 @@ foreach inst [$block getInsts] {
   set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} { set macro_width [expr {max($macro_width, double([$master getWidth]) / $dbu)}] }
 }
+set core_height [expr {round(sqrt($synth_area / $core_utilization / $aspect_ratio) / $macro_y_grid) * $macro_y_grid}]
+set core_width [expr {ceil($synth_area / $core_utilization / $core_height / $site_width) * $site_width}]
 set pair_width [expr {2 * $macro_width + $staging_channel}]
-set row_width [expr {$staging_west + 8 * $pair_width + 7 * $staging_back_gap + $staging_east_margin}]
-set core_width [expr {max($row_width, sqrt($synth_area / $core_utilization * $aspect_ratio))}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $macro_y_grid) * $macro_y_grid}]
-set core_width [expr {max($row_width, $synth_area / $core_utilization / $core_height)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set staging_width [expr {8 * $pair_width + 7 * $staging_back_gap + $staging_east_margin}]
+set core_macro_width [expr {3 * $macro_width + 2 * $core_macro_channel}]
+set staging_west [expr {$core_width - $staging_width}]
+set shared_width [expr {$staging_west - $core_macro_width}]
+if {$shared_width < 30.0} { error [format "the macro row needs %.1f um of %.1f" [expr {$staging_width + $core_macro_width + 30.0}] $core_width] }
+set core_macro_span [list [expr {$west_band_share * $shared_width}] [expr {$west_band_share * $shared_width + $core_macro_width}]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "synthesized area %.1f um2, core %.2f x %.2f um, utilization %.1f%%, macro row %.1f um" \
-  $synth_area $core_width $core_height [expr {100 * $synth_area / $core_width / $core_height}] $row_width]
+puts [format "synthesized area %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $synth_area $core_width $core_height [expr {100 * $synth_area / $core_width / $core_height}]]
+puts [format "regions: west 0-%.1f, core macros %.1f-%.1f, match array %.1f-%.1f, staging %.1f-%.1f um" \
+  [lindex $core_macro_span 0] {*}$core_macro_span [lindex $core_macro_span 1] $staging_west $staging_west $core_width]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -63,35 +69,42 @@ if {[llength $staging] != 16 || [dict size $core_macros] != 3} {
 }
 
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
+# The router reaches the M4 pins of a register file cleanly only where their edge falls at one place
+# between the M4 and M5 tracks; elsewhere the pin wires break end-of-line and corner spacing to the
+# macro's own supply pins.
 proc place_block {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  global macro_width pin_edge_grid
+  lassign [dict get $pin_edge_grid $orientation] pitch remainder
+  set edge [expr {$orientation eq "MY" ? $x + $macro_width : $x}]
+  set edge [expr {round(($edge - $remainder) / $pitch) * $pitch + $remainder}]
+  set x [expr {$orientation eq "MY" ? $edge - $macro_width : $edge}]
+  place_macro -macro_name [$inst getName] -location [list [format %.3f $x] $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
 
 # descriptor queue, segment buffer and record SRAM between the west band and the match array
-# Their pins face east, toward the issue pipeline and the read engine.
+# Their pins face east, toward the issue pipeline and the read engine, each across a channel of its own.
 set span_west [expr {$core_margin + [lindex $core_macro_span 0]}]
-set gap [expr {([lindex $core_macro_span 1] - [lindex $core_macro_span 0] - 3 * $macro_width) / 4}]
-set x [expr {$span_west + $gap}]
+set x $span_west
 foreach role {segment queue record} {
   set inst [dict get $core_macros $role]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set y [snap [expr {$core_margin + ($core_height - $height) / 2}] $macro_y_grid]
-  place_block $inst [snap $x $site_width] $y MY
-  set x [expr {$x + $macro_width + $gap}]
+  place_block $inst $x $y MY
+  set x [expr {$x + $macro_width + $core_macro_channel}]
 }
 
 # staging slices, west to east, as face-to-face pairs around their channel
 # Bank 0 is mirrored so that both banks' pins face the channel; the backs of adjacent slices nearly touch.
 set staging_start [expr {$core_margin + $staging_west}]
 set staging_end [expr {$core_margin + $core_width - $staging_east_margin}]
-set back_gap [expr {($staging_end - $staging_start - 8 * $pair_width) / 7}]
+set back_gap $staging_back_gap
 set staging_y [snap [expr {$core_margin + ($core_height - double([[[lindex $staging 0] getMaster] getHeight]) / $dbu) / 2}] $macro_y_grid]
 set channel_centers {}
 for {set slice 0} {$slice < 8} {incr slice} {
   set x [expr {$staging_start + $slice * ($pair_width + $back_gap)}]
-  place_block [lindex $staging [expr {2 * $slice}]] [snap $x $site_width] $staging_y MY
-  place_block [lindex $staging [expr {2 * $slice + 1}]] [snap [expr {$x + $macro_width + $staging_channel}] $site_width] $staging_y R0
+  place_block [lindex $staging [expr {2 * $slice}]] $x $staging_y MY
+  place_block [lindex $staging [expr {2 * $slice + 1}]] [expr {$x + $macro_width + $staging_channel}] $staging_y R0
   lappend channel_centers [expr {$x + $macro_width + $staging_channel / 2}]
 }
 

@@ -3,3 +3,11 @@ sizing-16,synth,16,27492,9732.1,,,,,,
 sizing-64,synth,64,40221,11527.7,,,,,,
 scan-table,scan (stopped),64,,,41.6,,,,,
 first-placement,place,64,44574,12976,46.0,29.8,0,20.4,0.0988,
+floorplan-96,place,96,48434,14468,69.2,22.6,0,20.5,0.0996,
+route-pins-m6m7,route,96,,,79.1,,,,0,5328
+route-pins-m4m5,route,96,,,,40.0,0,2.0,0,3161
+route-pin-edge-48,route,96,,,,9.8,0,-0.6,0,2378
+route-pin-edge-144,route,96,,,,2.3,0,-0.6,0,20
+route-second-call,route,96,,,,4.2,0,5.5,0,0
+cts-final,cts,96,63981,15208,73.3,2.1,0,0.8,,
+route-final,route,96,61441,15315,73.8,6.6,0,8.3,0,0

@@ -1,0 +1,13 @@
+source flow/config.tcl
+set_thread_count $thread_count
+file mkdir $final_dir
+
+# one corner a session: with both loaded, the fast view would take the slow clock-to-output
+set corner $::env(VIEW_CORNER)
+foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] { read_liberty $lib }
+read_db $route_dir/mps.odb
+set ::timing_view 1
+set ::clock_tree_built 1
+read_sdc $func_sdc
+read_spef $route_dir/mps.spef
+write_timing_model -library_name mps_$corner -cell_name mps $final_dir/mps_$corner.lib
