@@ -461,8 +461,24 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 
-# the copies of the clock gates load the scan enable's tree
-repair_design -case_ports
+# The copies of the clock gates load the scan enable's tree. Its case analysis hides that tree's
+# slew from repair, so it is lifted for the repair.
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# Timing repair would size that tree down again, since it sees only a constant there.
+proc hold_repeaters {net} {
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      hold_repeaters [[$inst findITerm Y] getNet]
+    }
+  }
+}
+hold_repeaters [[$block findBTerm $scan_enable_port] getNet]
 report_clock_latency -digits 1 > $cts_dir/latency_before_repair.rpt
 
 repair_timing -setup -skip_pin_swap -skip_last_gasp

@@ -75,10 +75,10 @@ Arrivals are midway between the early and late edge; insertion is the latest lat
 =========== ============ ============ ============ ============ ============
 Clock       Registers    Insertion SS Skew SS      Insertion FF Skew FF
 =========== ============ ============ ============ ============ ============
-core_clk    9,921        358.7 ps     49.0 ps      234.2 ps     21.8 ps
-net_clk     3,278        332.1 ps     34.4 ps      221.7 ps     13.5 ps
-cfg_clk     298          119.3 ps     11.5 ps      75.7 ps      6.5 ps
-iommu_clk   345          115.4 ps     2.8 ps       75.7 ps      3.0 ps
+core_clk    9,921        358.4 ps     47.7 ps      232.0 ps     20.1 ps
+net_clk     3,278        331.1 ps     40.8 ps      218.2 ps     18.3 ps
+cfg_clk     298          120.4 ps     13.3 ps      76.5 ps      6.9 ps
+iommu_clk   345          115.7 ps     3.0 ps       76.0 ps      3.2 ps
 =========== ============ ============ ============ ============ ============
 
 Skew schedule, offsets from the clock's mean register arrival:
@@ -86,8 +86,8 @@ Skew schedule, offsets from the clock's mean register arrival:
 =============== ========= ========= ================= ========= =================
 Group           Clock     Plan      SS mean (range)             FF mean (range)
 =============== ========= ========= =========================== =================
-core_sram_clk   core_clk  -70 ps    -69.8 (-75.3 to -64.8) ps   -45.0 (-55.7 to -36.1) ps
-net_sram_clk    net_clk   -70 ps    -69.5 (-73.2 to -65.9) ps   -48.4 (-59.9 to -44.1) ps
+core_sram_clk   core_clk  -70 ps    -70.0 (-75.4 to -65.9) ps   -45.1 (-55.7 to -35.1) ps
+net_sram_clk    net_clk   -70 ps    -69.8 (-72.4 to -65.7) ps   -48.6 (-54.2 to -44.8) ps
 =============== ========= ========= =========================== =================
 
 The offset is built in cells, which are 35% faster at FF, so the groups come about 25 ps less
@@ -102,9 +102,19 @@ builder on taps                 620 ps        290 ps     not built
 own trees, regular threshold    537 ps        98 ps      not measured
 own trees, SLVT, first routed   254 ps        71 ps      -44 (parasitics lost)
 names, pads and trunk mended    361 ps        60 ps      -61
-final                           359 ps        49 ps      -70
+final                           358 ps        48 ps      -70
 =============================== ============= ========== ============================
 
-Hold repair at FF after the tree added about 3,000 buffers and the routing stage 1,350 more, 4,286
-hold buffers in the routed layout or 3.8% of the cell area (limit 7%). 10.7% of the cells are super-low
-threshold (limit 32%).
+The routed layout holds 4,431 hold buffers, 4.0% of the cell area (limit 7%), most of them added
+at FF right after the tree. 15.5% of the cells are super-low threshold (limit 32%).
+
+Scan enable
+-----------
+
+The copies of the clock gates put up to 44 more SE pins on nets of the scan enable's tree, and
+sign-off found 220 pins over the 320 ps slew limit at SS (0.49 ns at worst). The layout tool
+does not see slew on a net that case analysis holds constant, neither in repair nor in its
+reports (137 ps against 488 ps with the case lifted). The tree stage now lifts the case analysis
+on ``scan_en`` for one ``repair_design``, and marks the enable's repeaters dont_touch so that
+timing repair, which sees only a constant, does not size them down again: the worst SE pin is
+at 131 ps.

@@ -9,5 +9,5 @@ route-pins-m4m5,route,96,,,,40.0,0,2.0,0,3161
 route-pin-edge-48,route,96,,,,9.8,0,-0.6,0,2378
 route-pin-edge-144,route,96,,,,2.3,0,-0.6,0,20
 route-second-call,route,96,,,,4.2,0,5.5,0,0
-cts-final,cts,96,63981,15208,73.3,2.1,0,0.8,,
-route-final,route,96,61441,15315,73.8,6.6,0,8.3,0,0
+cts-final,cts,96,64515,15308,74,19.0,0,9.8,,
+route-final,route,96,61613,15399,74.2,35.8,0,9.2,0,0
