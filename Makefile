@@ -106,7 +106,7 @@ model:
 	model/run.sh
 
 sim:
-	tb/run.sh
+	signoff run signoff/mps.toml --only lock,design,bench --out build/signoff-bench
 
 signoff-early: $(BUILD)/place/mps.def
 	signoff run signoff/mps.toml --early $< --out build/signoff-early
@@ -165,3 +165,10 @@ signoff-function:
 
 ci:
 	scripts/ci.sh
+
+# the whole sign-off: every level from a clean build to GDS, the command, then the project's own checks
+signoff: all
+	signoff run signoff/mps.toml --record --out build/signoff/mps; \
+	status=$$?; \
+	$(MAKE) cell-report clock-report scan-shift xcheck equivalence check-floorplan || status=1; \
+	exit $$status
