@@ -52,12 +52,6 @@ modes = ["func"]
 reason = "asynchronous reset input, synchronized by its own two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "iommu_rst_n", "net_rst_n"]
-modes = ["shift"]
-reason = "in shift mode every flop takes scan_clk and scan_en selects the scan input, so the reset inputs only enter the synchronizers' functional inputs, which shift ignores"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_dlog_fifo.clear_acknowledge", "u_dlog_fifo.clear_needed", "u_dlog_fifo.clear_request", "u_dlog_fifo.read_gray", "u_dlog_fifo.write_gray", "u_staging.commit_gray", "u_staging.core_clear_acknowledge", "u_staging.core_clear_request", "u_staging.net_clear_acknowledge", "u_staging.net_clear_request", "u_staging.release_gray"]
 reason = "Gray page and entry pointers and four-phase clear levels, each through a two-flop synchronizer"

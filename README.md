@@ -1,68 +1,79 @@
 # Jordanite-MPS
 
-Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hypervisor-offload DPU. It sweeps a guest's dirty bitmap in host memory with AtomicSwaps, reads each dirty page over a 512-bit AXI5 port and streams it behind a one-beat header to the NIC's RDMA transport, as one flat ASAP7 block of about 80,000 cells and 19 SRAM macros at a 1.175 GHz core clock.
+Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hypervisor-offload DPU. It sweeps a guest's dirty bitmap in host memory with AtomicSwaps, reads each dirty page over a 512-bit AXI5 port and streams it behind a one-beat header to the NIC's RDMA transport, as one flat ASAP7 block with 19 register-file macros at a 1.175 GHz core clock.
 
-![Placed layout of mps](runs/mps_placed.png)
+![Routed layout of mps](runs/mps_routed.png)
+
+**Not signed off.** The whole sign-off run gives SIGNOFF FAIL: the functional mode closes setup and hold at every corner, and the open items are shift-mode hold, the scan enable's slew, static IR drop and the planned size (see Status).
 
 ## Targets and results
 
-Timing targets hold at SS (0.63 V, 100 C) with OCV, and hold is also checked at FF.
+Figures come from the whole sign-off run of the layout built from commit `37bb9cf` (`signoff run signoff/mps.toml --record`, recorded in `runs/signoff.csv`), from the bench runs of commit `0e70d8b` and from the run records named in the last column.
 
-| Target | Limit | Measured |
-|---|---|---|
-| core_clk | 851 ps (1.175 GHz) | not yet measured |
-| cfg_clk | 1702 ps (587.5 MHz), core_clk divided by 2 | not yet measured |
-| iommu_clk | 1250 ps (800 MHz) | not yet measured |
-| net_clk | 1000 ps (1.0 GHz) | not yet measured |
-| scan_clk, shift mode | 10 ns (100 MHz) | not yet measured |
-| setup uncertainty | 26 ps core_clk, 30 ps net_clk, 35 ps iommu_clk, 50 ps cfg_clk | not yet measured |
-| hold uncertainty | 8 ps | not yet measured |
-| port budgets, input and output | 340 ps `hfi_`, 500 ps `dlog_`, 450 ps `strm_`, 935 ps `csr_` | not yet measured |
-| clock insertion | at most 380 ps, scheduled offsets aside | not yet measured |
-| skew within a domain | at most 60 ps, outside scheduled groups | not yet measured |
-| scheduled groups | within 15 ps of plan at SS | not yet measured |
-| SLVT cells | at most 32% | not yet measured |
-| hold buffers | under 7% of cell area | not yet measured |
-| static IR drop | at most 3% per rail | not yet measured |
-| throughput | at most 65 net_clk cycles per page | not yet measured |
-| cells | about 80,000 | not yet measured |
-| utilization | 62% at the start | not yet measured |
-| aspect ratio | 4:1 | not yet measured |
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| core_clk setup, SS, functional | 851 ps | +28.2 ps slack | sign-off slack |
+| cfg_clk, iommu_clk, net_clk setup, SS | 1702, 1250, 1000 ps | met (all setup items pass) | sign-off slack |
+| hold, functional, SS / TT / FF | 0 ps | +27.4 / +14.4 / +4.2 ps | sign-off slack |
+| hold, shift mode | 0 ps | **-178 ps at SS, 47 endpoints** | sign-off slack |
+| uncertainties and port budgets | as specified | pass | sign-off sdc |
+| port registers near mean arrival | 5% of period | pass | sign-off clocks |
+| clock insertion, SS | at most 380 ps | 359 ps (core_clk), 332 ps (net_clk) | Clock trees record |
+| skew within a domain, SS | at most 60 ps | 49 ps (core_clk), 34 ps (net_clk) | Clock trees record |
+| scheduled groups, SS | within 15 ps of -70 ps | -69.8 ps, -69.5 ps | Clock trees record |
+| SLVT cells | at most 32% | 8.1% of cells | `make cell-report` on the routed layout |
+| hold buffers | under 7% of cell area | 3.6% | `make cell-report` on the routed layout |
+| static IR drop, SS | at most 3% per rail | **7.5% VDD, 17.9% VSS** | sign-off ir |
+| slew, capacitance, fanout | Liberty and SDC | **220 scan-enable pins slow** | sign-off electrical |
+| router violations, DRC, LVS | none | 0, pass, pass | sign-off routing, drc, lvs |
+| throughput | at most 65 net_clk cycles a page | 65 | bench `+test=workload` |
+| cells | about 80,000 | **48,415 synthesized at 96 slots**, 61,232 placed | sizing record, sign-off size |
+| utilization at the floorplan | 62% | 62.0% (73.7% routed) | Outline at 96 slots record |
+| aspect ratio | 4:1 | 291.0 x 71.3 um (4.08:1) | Outline at 96 slots record |
+| power, workload | none | 167.8 mW | sign-off power |
 
 ## Status
 
-Nothing is closed yet, and the design is not signed off. The ports, registers and resets are specified, and the plan has been reviewed. The RTL of the units, the testbench, the protocol models, the physical flow and sign-off are open.
+Closed: the specification, the interface, the design review, the protocol models, the whole RTL at 96 slots, the testbench (twelve runs, with coverage and 28 of 30 mutants and 17 of 20 control mutants caught), equivalence of the routed netlist, scan shift through all 16 chains, the four-state reset check, the floorplan and scan check, and a routed layout with no router violation that passes DRC and LVS and meets functional timing at SS, TT and FF.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- Hold in shift mode. Paths bounded as crossings in functional mode meet on scan_clk in shift, and the flow repairs hold in functional mode only.
+- Slew on the clock gates' scan-enable pins. The cloned clock gates are reached without a buffer tree.
+- Static IR drop. The grid has not yet been sized to the macro currents.
+- Planned size. At 96 slots, the largest accepted count, the design has 48,415 synthesized cells against the planned 80,000; it is neither padded nor cut.
+
+In that run the crossings and structure checks and two gate-level bench runs also failed. After the crossing entries, the allowed address bits and a bench correction, a second run of `--only structure,crossings,gatesim` on the same layout passed structure and gatesim (24 of 24 runs), and crossings failed only on an entry for shift mode that matched nothing, which is now removed; crossings has not been run again since. The scan-enable slew was repaired in the flow after that layout (worst pin 131 ps by the flow's own report) and has not been through sign-off yet. Five mutants survive (staging clear handshake, walker clear-queue pointer and read issue, harvester tag error); no test yet reaches them.
 
 ## Build and test
 
 | Command | Action |
 |---|---|
-| `make` | builds the design from RTL to the routed layout and the hand-off views |
-| `make sim` | runs the testbench on the RTL |
-| `make model` | runs the protocol models (outside CI) |
-| `make flow` | synthesis, scan, floorplan, power grid, placement, clock tree and routing |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and runs sign-off (outside CI) |
+| `make` | builds the design from RTL through routing, GDS and the hand-off views |
+| `make flow` | synthesis, floorplan, power grid, scan, placement, clock trees and routing |
+| `make signoff-function` | bench, coverage and mutants through the sign-off command |
+| `make model` | runs the protocol models (outside CI; needs rumur) |
+| `make signoff` | rebuilds from a clean checkout to GDS and runs sign-off and the project's own checks (outside CI) |
 
-The test command, as CI runs it, is `bash .ci/run`. Build output goes to `build/`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. Build output goes to `build/`.
 
 ## Tools
 
-Sign-off is the machine's `signoff` command. `make model` needs rumur (Debian package `rumur`). The tools for synthesis, place and route, simulation and equivalence, with their versions and the step each one runs, are listed in [tools/README.rst](tools/README.rst), and `tools/` holds everything specific to them.
+Sign-off is the machine's `signoff` command, which this project needs and configures in `signoff/`. The protocol models need rumur (Debian package `rumur`). The tools for synthesis, place and route, simulation and equivalence, with their versions and the step each one runs, are listed in [tools/README.rst](tools/README.rst), and `tools/` holds everything specific to them.
 
 ## Repository
 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `macros/` | behavioural models of the SRAM macros |
-| `tb/` | self-checking testbench and reference model |
+| `macros/` | behavioural models of the register-file macros |
+| `tb/` | self-checking testbench, reference model, scan shift and reset benches |
 | `model/` | protocol models |
 | `constraints/` | timing constraints by mode |
-| `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
 | `scripts/` | the project's own checks and CI steps |
-| `signoff/` | sign-off configuration and limits |
-| `doc/` | specification, interface, integration notes and design review |
-| `runs/` | table of runs and a record of each run that decided something |
-| `tests/cases/` | test inputs written by the project |
+| `signoff/` | sign-off configuration, limits and open items |
+| `doc/` | specification, interface, integration notes, design review and protocol models |
+| `runs/` | table of runs, sign-off figures and a record of each run that decided something |
+| `tests/cases/` | failing inputs for the project's own checks |
 | `tools/` | tool-specific make include, synthesis script, hooks and notes |
-| `design.json` | sources, clocks, resets and bench of the design |
