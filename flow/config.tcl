@@ -7,7 +7,9 @@ set scan_dir $build_dir/scan
 set place_dir $build_dir/place
 set cts_dir $build_dir/cts
 set route_dir $build_dir/route
+set eco_dir $build_dir/eco
 set final_dir $build_dir/final
+set handoff_dir $build_dir/handoff
 set thread_count 4
 
 # kit views
