@@ -1,14 +1,15 @@
 #!/bin/bash
-# Runs one bench test in Poppy: tools/run_bench.sh TEST [PLUSARGS...]
+# Runs one bench test in Poppy: tools/run_bench.sh TEST [PLUSARGS OR POPPY OPTIONS...]
 # The RTL and bench file lists come from design.json; the kit's cell models stand in for the cells
-# that the RTL wrappers instantiate.
+# that the RTL wrappers instantiate. BENCH_OUT and BENCH_CACHE move the run's folder and the compile cache.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 test=${1:-workload}
 shift || true
-out=build/bench/$test
+out=${BENCH_OUT:-build/bench/$test}
+cache=${BENCH_CACHE:-build/bench/cache}
 mkdir -p "$out"
 
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -24,5 +25,5 @@ open(sys.argv[1], "w").write("\n".join(lines) + "\n")
 EOF
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-poppy sim --timescale 1ns/1ps --top mps_tb -f "$out/files.f" --threads 2 --cache build/bench/cache \
+poppy sim --timescale 1ns/1ps --top mps_tb -f "$out/files.f" --threads 2 --cache "$cache" \
   +test="$test" "$@" +period_ns="$period" 2>&1 | tee "$out/run.log"
