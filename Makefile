@@ -15,7 +15,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATF
   $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: all synth floorplan pdn scan place cts route final flow model sim signoff-function signoff-early signoff-routed check-floorplan check-floorplan-selftest check-route check-route-selftest clock-report cell-report report-selftest picture picture-routed ci FORCE
+.PHONY: all synth floorplan pdn scan place cts route final flow model sim signoff-function signoff-early signoff-routed check-floorplan check-floorplan-selftest check-route check-route-selftest clock-report cell-report report-selftest picture picture-routed start-states ci FORCE
 .DEFAULT_GOAL := all
 
 all: final
@@ -188,6 +188,10 @@ picture: $(BUILD)/place/mps.def
 signoff-function:
 	signoff run signoff/mps.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# the reset test from all ones and from three random start states, with every assertion on
+start-states:
+	@BUILD=$(BUILD) tools/start_states.sh
+
 ci:
 	scripts/ci.sh
 
@@ -195,5 +199,5 @@ ci:
 signoff: all
 	signoff run signoff/mps.toml --record --out build/signoff/mps; \
 	status=$$?; \
-	$(MAKE) cell-report clock-report scan-shift xcheck equivalence check-floorplan check-route || status=1; \
+	$(MAKE) cell-report clock-report scan-shift xcheck equivalence check-floorplan check-route start-states || status=1; \
 	exit $$status

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 steps=(
   "function:make signoff-function"
+  "start-states:make start-states"
   "flow:make flow"
   "early:make signoff-early"
   "equivalence:make equivalence"
