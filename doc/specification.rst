@@ -6,9 +6,14 @@ the RDMA transport of the NIC. It sweeps a window of the guest's dirty bitmap
 in host memory, clearing each bitmap word as it reads it, reads each page
 whose bit was set and streams the page out behind a one-beat header. A page
 that is written again while it is being read is read and sent once more. The
-block is one flat layout in ASAP7 with 19 SRAM macros and about 80,000 cells
-at 64 in-flight slots. The DPU carries two of them, one for each 400G network
-port.
+block is one flat layout in ASAP7 with 19 SRAM macros and 96 in-flight slots,
+and its planned size is 48,415 synthesized cells. The DPU carries two of them,
+one for each 400G network port.
+
+The early estimate of about 80,000 cells at 64 slots was corrected by the
+first synthesis at full size, which gave 40,221 cells at 64 slots and 48,415
+at 96 (Sizing by slot count record). The slot count was then set to 96, the
+largest accepted count.
 
 What the block shows at its ports and registers is given in the Interface
 chapter. This chapter gives its structure, timing and layout.
