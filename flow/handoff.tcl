@@ -1,0 +1,85 @@
+source flow/config.tcl
+source flow/domains.tcl
+set_thread_count $thread_count
+file mkdir $handoff_dir
+
+# Every corner is loaded, so that each port budget counts from the register nearest the mean arrival
+# at all three, which is the one reference that a standalone constraints file can hold.
+set typical_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
+define_corners slow typical fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $typical_libs { read_liberty -corner typical $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $route_dir/mps.odb
+set ::clock_tree_built 1
+
+# physical netlist with fill, taps and supplies
+write_verilog -include_pwr_gnd $handoff_dir/mps_physical.v
+
+# both modes, written out flat
+read_spef $route_dir/mps.spef
+read_sdc -mode func $func_sdc
+set_mode shift
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_typical -mode shift -liberty $typical_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+read_spef $route_dir/mps.spef
+read_sdc -mode shift $shift_sdc
+set_mode func
+foreach mode {func shift} {
+  write_sdc -mode $mode -map_hpins $handoff_dir/mps_$mode.sdc
+}
+
+# scan chains as stitched, through the buffers and inverters that hold repair put on them
+proc chain_loads {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net inverted
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst $inverted]
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending [list $output [expr {$inverted ^ ($kind eq "INV")}]] }
+      }
+    }
+  }
+  return $found
+}
+
+source $scan_chain_table
+set block [ord::get_db_block]
+set summary [open $handoff_dir/mps_scan_chains.txt w]
+set order [open $handoff_dir/mps_scan_order.txt w]
+puts $summary [format "%-5s %-10s %-13s %-14s %6s %-8s %s" chain clock scan_in scan_out flops inverted "first and last flop"]
+puts $order "chain position flop"
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set clock [lindex $scan_chain_clocks $chain]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set inverted 0
+  while 1 {
+    set found [chain_loads $net]
+    if {[llength $found] != 1} { error "scan chain $chain has [llength $found] next stages after [llength $flops] flops" }
+    lassign [lindex $found 0] kind stage parity
+    set inverted [expr {$inverted ^ $parity}]
+    if {$kind eq "port"} break
+    if {[register_domain $stage] ne $clock} { error "scan chain $chain reaches [$stage getName] of [register_domain $stage], not $clock" }
+    lappend flops [string map {\\ {}} [$stage getName]]
+    puts $order "$chain [llength $flops] [lindex $flops end]"
+    set net [[$stage findITerm QN] getNet]
+    set inverted [expr {!$inverted}]
+  }
+  if {$stage ne "scan_out\[$chain\]"} { error "scan chain $chain ends at $stage" }
+  puts $summary [format "%-5d %-10s %-13s %-14s %6d %-8s %s %s" $chain $clock "scan_in\[$chain\]" $stage [llength $flops] \
+    [expr {$inverted ? "yes" : "no"}] [lindex $flops 0] [lindex $flops end]]
+}
+close $summary
+close $order
