@@ -201,3 +201,4 @@ signoff: all
 	status=$$?; \
 	$(MAKE) cell-report clock-report scan-shift xcheck equivalence check-floorplan check-route start-states || status=1; \
 	exit $$status
+include handoff.mk

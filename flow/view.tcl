@@ -2,9 +2,10 @@ source flow/config.tcl
 set_thread_count $thread_count
 file mkdir $final_dir
 
-# one corner a session: with both loaded, the fast view would take the slow clock-to-output
+# one corner a session: with two loaded, the fast view would take the slow clock-to-output
+set typical_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
 set corner $::env(VIEW_CORNER)
-foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] { read_liberty $lib }
+foreach lib [set ${corner}_libs] { read_liberty $lib }
 read_db $route_dir/mps.odb
 set ::timing_view 1
 set ::clock_tree_built 1
