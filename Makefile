@@ -152,12 +152,15 @@ check-route-selftest: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef
 	@grep -q '^PASS slack output_setup/func/SS .*waived' $(BUILD)/selftest/route_check.log || { echo "not waived: output_setup/func/SS"; exit 1; }
 
 # own measures of the routed layout: clock insertion, skew and schedule at each corner; utilization, threshold mix, hold buffers
+# The two corners are judged together and written as the schedule table of the specification, which is committed.
 clock-report: $(BUILD)/route/mps.def $(BUILD)/route/mps.spef
 	@status=0; for corner in slow fast; do \
 	  CHECK_DEF=$(BUILD)/route/mps.def CHECK_SPEF=$(BUILD)/route/mps.spef CHECK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
 	    > $(BUILD)/route/clocks_$$corner.rpt || status=1; \
-	  grep -h -e '^PASS' -e '^FAIL' $(BUILD)/route/clocks_$$corner.rpt; \
-	done; exit $$status
+	done; \
+	CHECK_REPORT="$(BUILD)/route/clocks_slow.rpt $(BUILD)/route/clocks_fast.rpt" CHECK_TABLE=doc/skew_schedule.rst \
+	  $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/route/clocks.rpt || status=1; \
+	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/route/clocks.rpt; exit $$status
 
 cell-report: $(BUILD)/route/mps.def
 	@CHECK_DEF=$< $(OPENROAD) scripts/cell_report.tcl > $(BUILD)/route/cells.rpt; status=$$?; \
@@ -168,7 +171,7 @@ report-selftest:
 	@mkdir -p $(BUILD)/selftest
 	! CHECK_REPORT=tests/cases/clock_report_bad.rpt $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/selftest/clock_report.log
 	! CHECK_DEF=tests/cases/cells_bad.def $(OPENROAD) scripts/cell_report.tcl > $(BUILD)/selftest/cell_report.log
-	@for item in 'insertion slow  core_clk' 'skew      slow  net_clk' 'schedule slow net_sram_clk: missing'; do \
+	@for item in 'insertion slow  core_clk' 'skew      slow  net_clk' 'members   slow  core_sram_clk' 'schedule slow net_sram_clk: missing'; do \
 	  grep -q "^FAIL $$item" $(BUILD)/selftest/clock_report.log || { echo "not refused: $$item"; exit 1; }; done
 	@for item in utilization slvt_share hold_buffers; do \
 	  grep -q "^FAIL $$item" $(BUILD)/selftest/cell_report.log || { echo "not refused: $$item"; exit 1; }; done

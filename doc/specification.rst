@@ -468,16 +468,9 @@ Scheduled clock groups
 The macros' input hold of 50 ps would need about five hold buffers on each of
 about 1,600 driven macro inputs (see Budgets). Two groups of macro clock pins
 are therefore clocked early. Each offset is within the limit of 120 ps, and
-each group's arrival must lie within 15 ps of its plan at SS.
+every pin of a group must arrive within 15 ps of the group's plan at SS.
 
-=============== ===================================================== ========= ===============================================
-Group           Pins                                                  Offset    Reason
-=============== ===================================================== ========= ===============================================
-core_sram_clk   wclk of all 19 macros, rclk of the three core macros  -70 ps    input hold of 50 ps without hold buffers. The
-                                                                                 240 ps reads of the queue and records gain 70 ps
-net_sram_clk    rclk of the 16 staging macros                         -70 ps    input hold of 50 ps on the read address and
-                                                                                 enable
-=============== ===================================================== ========= ===============================================
+.. include:: skew_schedule.rst
 
 With the macro clock 70 ps early, a macro input launched by a register of
 the same domain meets the 50 ps hold and the 8 ps hold uncertainty with 12 ps
@@ -486,8 +479,12 @@ those 12 ps cover the local skew between register and macro. Setup at the
 macro inputs loses 70 ps. An input must arrive within 851 - 70 - 50 = 731 ps
 of the launching edge, before uncertainty, which the registers next to the
 pins meet with a wide margin. Read data is at the macro pins about 170 ps
-after the core edge (240 - 70 ps). A further group is added only from a timing
-report, with its reason.
+after the core edge (240 - 70 ps).
+
+The offset is built in buffers, which are about 35% faster at FF, so the
+groups arrive about 25 ps less early there. Hold repair covers the macros'
+inputs at FF. A further group is added only from a timing report, with its
+reason, and the clock report refuses a group that has none.
 
 Floorplan
 ---------
