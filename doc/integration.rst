@@ -2,62 +2,113 @@ Integration notes
 =================
 
 The block ``mps`` sits between the host fabric interface unit and the NIC's
-RDMA transport, in a slot of about 335 by 84 um with a 4:1 aspect ratio. Its
-north edge faces the fabric interface unit and the IOMMU's dirty log, its
-south edge faces the transport, and its west edge takes the register port,
-clocks, resets and scan. The DPU carries two copies, one for each network
-port. This chapter gives what the chip must provide and what the block
-assumes. The ports and registers are given in the Interface chapter.
+RDMA transport. Its north edge faces the fabric interface unit and the IOMMU's
+dirty log, its south edge faces the transport, and its west edge takes the
+register port, clocks, resets and scan. The DPU carries two copies, one for
+each network port. This chapter gives the views that the chip receives, what
+the chip must provide and what the block assumes. The ports and registers are
+given in the Interface chapter.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of the final layout in ``build/mps/handoff/``.
+Every file is listed in ``MANIFEST`` with its SHA-256, its size and the step
+that made it, after the commit of the checkout and whether its tree was clean.
+
+======================= ==================================================================================
+File                    Content
+======================= ==================================================================================
+``mps.gds``             the layout, with the cell layouts of the kit merged
+``mps.lef``             the abstract: outline, signal pins on M4 and M5, supply pins on M8 and M9, and
+                        obstructions over M1 to M9
+``mps_slow.lib``        timing model of the ports at SS (0.63 V, 100 C), functional mode
+``mps_typical.lib``     the same at TT
+``mps_fast.lib``        the same at FF
+``mps.v``               netlist without fill and tap cells, with the scan chains stitched
+``mps_physical.v``      physical netlist with fill, taps and the supply connections
+``mps.spef``            parasitics of the final layout, one file for every corner
+``mps_func.sdc``        constraints of the functional mode, written flat from the final database
+``mps_shift.sdc``       constraints of the shift mode, written the same way
+``mps_scan_chains.txt`` one line a chain: clock, scan_in and scan_out ports, flop count, whether the chain
+                        inverts, and its first and last flop
+``mps_scan_order.txt``  every scan flop with its chain and position, traced from scan_in to scan_out
+``mps_clocks_slow.rpt`` the clock report of the final layout at SS: insertion, skew and the scheduled groups
+``mps_clocks_fast.rpt`` the same at FF
+======================= ==================================================================================
+
+The kit gives one set of RC rules, so one SPEF serves SS, TT and FF. To time
+the block inside the chip's netlist, ``mps.v`` is read with ``mps.spef``, the
+kit's libraries of the corner and ``mps_func.sdc`` or ``mps_shift.sdc``. To
+time it as a cell, the Liberty view of the corner is used. The views carry no
+clock latency attribute. The insertion of the block's trees lies inside each
+port's setup, hold and clock-to-output arcs, which are measured from the clock
+pins. The netlist ``mps_physical.v`` holds every cell of
+the GDS, fill and taps included, with its supply connections. ``make handoff-check`` reads the abstract and the
+three views under a generated top, and both constraints files on the final
+netlist, and fails on any warning.
 
 Outline and pins
 ----------------
 
-The outline is set from the first synthesis, at 62% utilization. Signal pins
-are on M5 on the north and south edges and on M4 on the west edge. The
-block's supply pins are on its M8 and M9 straps. Signals inside the block use
-M1 to M7.
+The die is 293.166 by 73.44 um (21,530.1 um2), and the core inside it 291.006
+by 71.28 um, with a margin of 1.08 um on every side. Signal pins are on M5 on
+the north and south edges and on M4 on the west edge. The block's supply pins
+are its M8 and M9 straps. Signals inside the block use M1 to M7, and the chip
+routes nothing across the block.
 
-====== ======================================= ============================================================
-Edge   Ports                                   Position
-====== ======================================= ============================================================
-north  dlog\_                                  north-west corner, x 0 to 35 um
-north  hfi\_ AW, W and B channels              x 35 to 75 um
-north  hfi\_ AR channel and R control          x 75 to 125 um
-north  hfi_rdata                               bits 64s + 63 to 64s over slice s, x 125 to 330 um
-south  strm_data                               bits 64s + 63 to 64s under slice s, x 125 to 330 um
-south  strm_valid, strm_ready, strm_last,      middle of the stream pins
-       strm_error
-west   csr\_, clocks, resets, scan             along the edge
-====== ======================================= ============================================================
+The pin positions below are those of the routed layout of commit ``12c74c3``,
+in um from the die's south-west corner. The abstract gives every pin exactly.
+
+====== ================================================ =================
+Edge   Ports                                            x (um)
+====== ================================================ =================
+north  dlog\_                                           18.2 to 22.1
+north  hfi\_ AW, W and B channels                       22.2 to 37.0
+north  hfi\_ AR channel and R control                   85.4 to 247.9
+north  hfi_rdata, 64 bits for each staging slice        104.0 to 274.5
+south  strm_data, 64 bits for each staging slice        85.4 to 280.4
+south  strm_valid, strm_ready, strm_last, strm_error    187.7 to 197.7
+west   csr\_, clocks, resets, scan                      along the edge
+====== ================================================ =================
 
 The north edge has 752 signal pins, the south edge 516 and the west edge 150.
-The 512-bit buses of the fabric and the stream should be routed straight to
-their pins, because the bits of each 64-bit slice are placed over that slice.
+The bits of each 64-bit slice of hfi_rdata and strm_data lie together, from
+slice 0 in the west to slice 7 in the east, so the 512-bit buses should be
+routed straight to their pins.
 
 Clocks
 ------
 
-========== ========= ========================================================================
-Clock      Frequency Relation
-========== ========= ========================================================================
-core_clk   1.175 GHz chip PLL
-cfg_clk    587.5 MHz the same PLL divided by 2 at the clock generator, rising edges aligned
-iommu_clk  800 MHz   from the IOMMU, asynchronous to the others
-net_clk    1.0 GHz   from the NIC transport, asynchronous to the others
-scan_clk   100 MHz   from the tester, used only in shift mode
-========== ========= ========================================================================
+========== ========= ======================================================================
+Clock      Period    Source
+========== ========= ======================================================================
+core_clk   851 ps    chip PLL
+cfg_clk    1702 ps   the same PLL output divided by 2 at the chip's clock generator
+iommu_clk  1250 ps   the IOMMU, asynchronous to the others
+net_clk    1000 ps   the NIC transport, asynchronous to the others
+scan_clk   10 ns     the tester, used only in shift mode
+========== ========= ======================================================================
 
-The block times cfg_clk and core_clk as synchronous clocks whose rising edges
-meet at its pins, with no exception between them. The chip must bring both
-from one PLL output, divide cfg_clk there, and deliver the two to the block's
-pins with matched latency. Any offset between them at the pins adds to the
-skew of every path between the register port and the core.
+The register port runs on cfg_clk, the divided clock. The block's constraints
+give cfg_clk as a clock of its own on the cfg_clk pin, with a period of
+1702 ps and its rising edge at 0, as core_clk's is. The two are timed as
+related clocks with no exception between them, and every path between them
+has one core_clk period. The phase at the boundary is therefore that every
+rising edge of cfg_clk meets a rising edge of core_clk at the block's pins.
+The chip must bring both from one PLL output, divide cfg_clk at its clock
+generator with its edges aligned, and deliver the two with matched latency.
+The chip's constraints should give cfg_clk as core_clk's source divided by 2.
+Any offset between them at the pins adds to the skew of every path between
+the register port and the core. Inside the block the cfg_clk tree is padded to
+the mean arrival of core_clk's registers.
 
-Insertion from each clock pin to the block's registers is at most 380 ps at
-SS, which the chip's trees can be balanced against. The macro clock pins of
-the two scheduled groups are reached 70 ps earlier, as the Specification gives
-under Scheduled clock groups. The Liberty view carries each clock pin's
-latency.
+The chip's trees can be balanced against the insertion of each clock pin at SS
+and FF, given below from the clock report. Every port is registered, so the
+two scheduled groups, which clock the register files 70 ps early, act inside
+the block only.
+
+.. include:: skew_schedule.rst
 
 Port timing
 -----------
@@ -75,14 +126,14 @@ north           hfi\_                  core_clk                   340 ps        
 north           dlog\_                 iommu_clk                  500 ps                     500 ps
 south           strm\_                 net_clk                    450 ps                     450 ps
 west            csr\_                  cfg_clk                    935 ps                     935 ps
-west            scan_in, scan_out      scan_clk, shift mode       3 ns (30%)                 3 ns (30%)
+west            scan_in, scan_out      the chain's clock          30% of its period          30% of its period
 west            resets                 asynchronous               none                       none
 west            scan_mode, scan_en     static in each mode        none                       none
 =============== ====================== ========================== ========================== =======================
 
-In shift mode every other port is timed against scan_clk with 30% of its
+In shift mode every port is timed against scan_clk with 3 ns, 30% of its
 period. The reset inputs are synchronized inside the block, and only their
-minimum length applies (Interface, Resets).
+minimum length applies.
 
 Host fabric
 -----------
@@ -129,9 +180,27 @@ not ports.
 Resets
 ------
 
-The four resets may be asserted alone or together in any order, and all four
-are asserted together at power-up. Each must meet the minimum length given in
-the Interface chapter under Resets. Two resets must reach beyond the block:
+Each reset input must stay low for at least 32 ns, and the clocks must run
+while it is low, because each reset is seen through synchronizers of the
+clocks. The resets may be asserted alone or together in any order, and all
+four are asserted together at power-up. The Interface chapter gives under
+Resets what each does at the ports.
+
+============ ========== ==============================================================================
+Reset        Minimum    What it does alone
+============ ========== ==============================================================================
+core_rst_n   32 ns      Clears the pass, slots, queues, counters and stream sequence and drops the AXI
+                        requests. A page already begun on the stream ends with strm_last and
+                        strm_error. CORE_RESET_SEEN is set. The registers keep their values.
+cfg_rst_n    32 ns      Clears the registers, events and interrupt enables, and csr_irq falls. A
+                        running pass goes on with its copy of the window.
+iommu_rst_n  32 ns      Empties the dirty-log FIFO and sets LOG_LOST. dlog_ready is low until the
+                        FIFO has reopened.
+net_rst_n    32 ns      Empties staging, drops strm_valid, sets STREAM_LOST and stops the pass as a
+                        STOP does. The first beat after it is a header.
+============ ========== ==============================================================================
+
+Two resets must reach beyond the block:
 
 - core_rst_n must also reset the fabric interface unit's port toward the
   block. AXI cannot cancel a transaction, and that reset discards the
@@ -139,7 +208,7 @@ the Interface chapter under Resets. Two resets must reach beyond the block:
   reset under a reused ID or in a new page buffer.
 - net_rst_n must also reset the transport's receive side. The block drops a
   page in the middle of its beats, and the receiver must discard the partial
-  page. The first beat after the reset is a header.
+  page.
 
 Guest writes
 ------------
@@ -153,7 +222,11 @@ is visible. A page is requeued by dirty-log marks at most once for
 each claim, and a mark on a page that is not in flight is only counted. The
 bitmap bit is what makes the next pass send such a page.
 
-Software must act on these events before the next pass:
+Software
+--------
+
+Software must act on these events before the next pass, and then clear the
+event by writing 1 to it:
 
 ================ ================================================== =================================================
 Event            Cause                                              Action
@@ -169,53 +242,86 @@ LOG_LOST         an IOMMU reset emptied the dirty-log FIFO          mark dirty a
                                                                     where they are not known
 ================ ================================================== =================================================
 
-Power
------
-
-For IR-drop analysis each of the 19 macros is assumed to draw 1.5 mW at full
-rate, 28.5 mW in all. On the sustained workload sign-off computes 168 mW for the
-whole block at SS, of which 144 mW is in the macros, because it adds the
-1.5 mW to the power of the macros' own Liberty views. The figure is an estimate,
-since those views are typical only.
-
-Static drop inside the block is held to 3% per rail at SS (0.63 V, 100 C),
-measured from its supply pins on M8 and M9. Drops at the levels of a hierarchy
-add, so the chip's grid down to those pins must keep its own drop within the
-chip's limit less the block's 3%.
+CORE_RESET_SEEN reads 1 after power-up, because the core reset was active
+then, and software clears it during initialization.
 
 Scan
 ----
 
 The block has full scan with 16 chains on scan_in[15:0] and scan_out[15:0].
-Each chain lies inside one clock domain and needs no lockup latch. The flow
-assigns chains to domains and balances their lengths from the placement.
+Each chain lies inside one clock domain and needs no lockup latch. The chains
+of the routed layout of commit ``12c74c3`` are these:
+
+=========== =========== ====================
+Chains      Clock       Flops per chain
+=========== =========== ====================
+0 to 9      core_clk    992 (993 in chain 9)
+10          cfg_clk     298
+11          iommu_clk   345
+12 to 15    net_clk     819 or 820
+=========== =========== ====================
 
 =========== =========== ========== ====================================================
 Mode        scan_mode   scan_en    Clocking
 =========== =========== ========== ====================================================
 functional  0           0          the four functional clocks
-shift       1           1          scan_clk at 100 MHz through all four clock multiplexers
+shift       1           1          scan_clk through all four clock multiplexers
 =========== =========== ========== ====================================================
 
-scan_mode and scan_en are held constant within each mode and are timed by
-case analysis. scan_mode selects the clock of every flop, so it must change
-only while the clocks to the block are stopped.
+The shift clock has a period of 10 ns, so a load of the longest chain takes
+993 cycles, 9.93 us. scan_mode and scan_en are held constant within each mode
+and are timed by case analysis. scan_mode selects the clock of every flop, so
+it must change only while the clocks to the block are stopped. Only the two
+modes above are timed, and a capture cycle with scan_en at 0 under scan_clk is
+not among them. A chain of odd length returns the complement of what was
+shifted in, and the hand-off's chain table gives each chain's polarity.
 
-Hand-off views
---------------
+Power
+-----
 
-The default build produces the views below from the routed layout. Timing
-figures that rest on the macros are estimates, because only a typical
-Liberty view of the macros exists and sign-off derates it by 10%.
+On the sustained workload sign-off computes 168 mW for the block at SS, of
+which 144 mW is in the 19 register files. These figures come from the power
+check of the whole sign-off run of commit ``14a697c``, recorded in the run
+record Whole sign-off of commits 21c6130 and 14a697c. The register files have only a typical Liberty
+view, whose power is about 6 mW for each macro on the workload. Sign-off adds
+1.5 mW to each macro's own Liberty power, the assumed draw of a register file
+at full rate (28.5 mW for the 19), and the 144 mW contain that addition. The
+figures are estimates, since those views are typical only.
 
-========== ========================================================================================
-View       Content
-========== ========================================================================================
-GDS        the layout with the macros merged
-LEF        the abstract, with the outline, the signal pins on M4 and M5, the supply pins on M8 and
-           M9, and obstructions over the routing layers
-Liberty    a timing model of the ports at SS (0.63 V, 100 C) and FF, with clock pin latencies
-netlist    the final Verilog netlist with the scan chains stitched
-SPEF       parasitics extracted from the final layout
-SDC        the block's constraints for the functional and shift modes
-========== ========================================================================================
+Static drop is analysed at SS (0.63 V, 100 C) with that power, fed from one
+row of bumps across the middle of the block. Each rail's bumps are 43.2 um
+apart and the two rails' bumps are interleaved. A bump's 16 um pad lands on
+every M9 strap of its rail beneath it, and each such strap takes a source at
+y = 30.72, 36.72 and 42.72 um:
+
+====== ========================== ================== ==========================
+Rail   Straps of the first bump   Bumps              Straps of the last bump
+====== ========================== ================== ==========================
+VDD    26.38, 31.78, 37.18 um     7, 43.2 um apart   285.58, 290.98 um
+VSS    2.08, 7.48, 12.88 um       7, 43.2 um apart   261.28, 266.68, 272.08 um
+====== ========================== ================== ==========================
+
+The same run measured 2.0% on VDD and 2.1% on VSS from those sources, against
+the limit of 3%. Drops at the levels of a hierarchy add, so the 3% is shared
+between the chip and the block. The chip's grid and package, down to the bumps
+of this row, must keep their own drop within 1.0% of the supply on VDD and
+0.9% on VSS at SS (6.3 and 5.7 mV). A bump row that differs from the one above
+needs the block's drop analysed again.
+
+Known limitations
+-----------------
+
+None of these fails a check:
+
+- Hold at FF has its thinnest margin, 8.7 ps in the whole sign-off run of
+  commit ``14a697c``, on the scan paths between neighbouring flops of a chain
+  (Hold at the fast corner by class).
+- The register files have a typical Liberty view only, so every figure that
+  rests on their timing or power, the drop included, is an estimate.
+- The walker's rate on clean words is checked from the pins only, as the
+  difference between a 64-word and a short clean walk, so a change that
+  slowed every walk equally would pass.
+- The Interface chapter does not say whether a swap response whose ID the
+  block has allocated but not yet offered on AW counts as outstanding. The
+  bench avoids that window, which a compliant fabric does not reach, since it
+  answers an ID only after its AW handshake.
