@@ -18,6 +18,7 @@ steps=(
   "equivalence-selftest:make equivalence-selftest"
   "scan-shift-selftest:make scan-shift-selftest"
   "xcheck-selftest:make xcheck-selftest"
+  "report-selftest:make report-selftest"
 )
 
 passed=0
