@@ -193,3 +193,44 @@ result of the sign-off run in the run records.
      - +test=reset_core, +test=reset_net and +test=reset_cfg_iommu at 32 ns in
        each cycle of a crossing; +test=reset_all from a random start
      - passed: bench and protocol models
+
+Cases found after the RTL freeze
+--------------------------------
+
+The sign-off run of the frozen design left the cases below thin or unstated.
+Each was worked through on the frozen RTL and the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F-1
+     - From an all-ones start, both flops of each reset synchronizer read as
+       released, so the synchronized reset is a known 0 for two cycles while
+       the rest of the state is still all ones. The assertions judged that
+       state and fired at the first clock edges, before any reset had acted.
+     - minor
+     - Each assertion also waits for its own domain's first synchronized
+       reset cycle. Only assertion code changed, and the synthesized netlist
+       is identical.
+     - make start-states: +test=reset_all from all ones and from random
+       states 1, 2 and 3, resets at 32 ns alone and together
+     - passed: start-state runs
+   * - F-5
+     - The register files have a typical view only, so their 50 ps input
+       hold at FF is an estimate. A hold path that ends on a register-file
+       pin with less margin than the flops' 10 ps repair margin could fail
+       on silicon whose macro hold is longer.
+     - moderate
+     - None needed. The 20 worst hold paths at FF in each mode are all scan
+       SI paths between neighbouring flops (9.1 ps). Register-file inputs keep
+       at least 25.5 ps in functional mode and 30.8 ps in shift mode, because
+       the scheduled groups clock the macros 70 ps early.
+     - hold paths by class at FF, in both modes, on the routed layout
+     - passed: layout timing
