@@ -222,7 +222,7 @@ Each was worked through on the frozen RTL and the routed layout.
      - make start-states: +test=reset_all from all ones and from random
        states 1, 2 and 3, resets at 32 ns alone and together
      - passed: start-state runs
-   * - F-5
+   * - F-2
      - The register files have a typical view only, so their 50 ps input
        hold at FF is an estimate. A hold path that ends on a register-file
        pin with less margin than the flops' 10 ps repair margin could fail
