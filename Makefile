@@ -15,7 +15,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATF
   $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: all synth floorplan pdn scan place cts route final flow model sim signoff-function signoff-early signoff-routed check-floorplan check-floorplan-selftest check-route check-route-selftest clock-report cell-report report-selftest picture picture-routed start-states ci FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final flow model sim signoff-function signoff-early signoff-routed check-floorplan check-floorplan-selftest check-route check-route-selftest clock-report cell-report report-selftest picture picture-routed start-states ci FORCE
 .DEFAULT_GOAL := all
 
 all: final
@@ -26,8 +26,9 @@ scan: $(BUILD)/scan/mps.odb
 place: $(BUILD)/place/mps.odb
 cts: $(BUILD)/cts/mps.odb
 route: $(BUILD)/route/mps.odb
+eco: $(BUILD)/eco/mps.odb
 final: $(BUILD)/final/mps.gds $(BUILD)/final/mps.v $(BUILD)/final/mps_slow.lib $(BUILD)/final/mps_fast.lib
-flow: route
+flow: eco
 
 # Each stage hangs on a stamp of its inputs' content, which is rewritten only when that content changes,
 # so a stage is redone for new content and never for a new date alone.
@@ -83,7 +84,15 @@ $(BUILD)/route/mps.odb: $(BUILD)/route/inputs.sha256
 
 $(BUILD)/route/mps.def $(BUILD)/route/mps.spef: $(BUILD)/route/mps.odb
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef flow/config.tcl flow/final.tcl flow/view.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef flow/config.tcl flow/eco.tcl $(CONSTRAINTS) FORCE
+	$(call content_stamp)
+
+$(BUILD)/eco/mps.odb: $(BUILD)/eco/inputs.sha256
+	$(call layout_stage,flow/eco.tcl,$(@D)/eco.log)
+
+$(BUILD)/eco/mps.def $(BUILD)/eco/mps.spef $(BUILD)/eco/drc.rpt: $(BUILD)/eco/mps.odb
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef flow/config.tcl flow/final.tcl flow/view.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(BUILD)/final/mps.v $(BUILD)/final/mps.lef $(BUILD)/final/mps.sdc $(BUILD)/final/mps.spef &: $(BUILD)/final/inputs.sha256
@@ -94,11 +103,11 @@ $(BUILD)/final/mps_%.lib: $(BUILD)/final/inputs.sha256
 	VIEW_CORNER=$* $(call layout_stage,flow/view.tcl,$(BUILD)/final/view_$*.log)
 
 # the register files have no layout and stay black boxes
-$(BUILD)/final/gds.sha256: $(BUILD)/route/mps.def scripts/def_to_gds.py FORCE
+$(BUILD)/final/gds.sha256: $(BUILD)/eco/mps.def scripts/def_to_gds.py FORCE
 	$(call content_stamp)
 
 $(BUILD)/final/mps.gds: $(BUILD)/final/gds.sha256
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/def_to_gds.py -rd in_def=$(BUILD)/route/mps.def -rd out=$@ -rd top=mps \
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/def_to_gds.py -rd in_def=$(BUILD)/eco/mps.def -rd out=$@ -rd top=mps \
 	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd allow_empty='fakeregfile_.*' \
 	  > $(BUILD)/final/gds.log
 
@@ -127,10 +136,11 @@ check-floorplan-selftest:
 	@for item in macro_orientation macro_halo pin_sides routing_layers; do grep -q "^FAIL $$item" $(BUILD)/selftest/check.log || { echo "not refused: $$item"; exit 1; }; done
 
 # the routed layout is read in the layout tool, whose database OpenROAD cannot read
-check-route: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef
-	@$(call layout_stage,scripts/check_route.tcl,$(BUILD)/route/check.log); \
+check-route: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef
+	@CHECK_DB=$(BUILD)/eco/mps.odb CHECK_SPEF=$(BUILD)/eco/mps.spef CHECK_DRC=$(BUILD)/eco/drc.rpt \
+	  $(call layout_stage,scripts/check_route.tcl,$(BUILD)/eco/check.log); \
 	status=$$?; \
-	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/route/check.log; \
+	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/eco/check.log; \
 	exit $$status
 
 # the check must refuse a routed copy with a macro off grid, a net without wires, a cell off its wires and ground and
@@ -153,18 +163,18 @@ check-route-selftest: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef
 
 # own measures of the routed layout: clock insertion, skew and schedule at each corner; utilization, threshold mix, hold buffers
 # The two corners are judged together and written as the schedule table of the specification, which is committed.
-clock-report: $(BUILD)/route/mps.def $(BUILD)/route/mps.spef
+clock-report: $(BUILD)/eco/mps.def $(BUILD)/eco/mps.spef
 	@status=0; for corner in slow fast; do \
-	  CHECK_DEF=$(BUILD)/route/mps.def CHECK_SPEF=$(BUILD)/route/mps.spef CHECK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
-	    > $(BUILD)/route/clocks_$$corner.rpt || status=1; \
+	  CHECK_DEF=$(BUILD)/eco/mps.def CHECK_SPEF=$(BUILD)/eco/mps.spef CHECK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
+	    > $(BUILD)/eco/clocks_$$corner.rpt || status=1; \
 	done; \
-	CHECK_REPORT="$(BUILD)/route/clocks_slow.rpt $(BUILD)/route/clocks_fast.rpt" CHECK_TABLE=doc/skew_schedule.rst \
-	  $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/route/clocks.rpt || status=1; \
-	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/route/clocks.rpt; exit $$status
+	CHECK_REPORT="$(BUILD)/eco/clocks_slow.rpt $(BUILD)/eco/clocks_fast.rpt" CHECK_TABLE=doc/skew_schedule.rst \
+	  $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/eco/clocks.rpt || status=1; \
+	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/eco/clocks.rpt; exit $$status
 
-cell-report: $(BUILD)/route/mps.def
-	@CHECK_DEF=$< $(OPENROAD) scripts/cell_report.tcl > $(BUILD)/route/cells.rpt; status=$$?; \
-	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/route/cells.rpt; exit $$status
+cell-report: $(BUILD)/eco/mps.def
+	@CHECK_DEF=$< $(OPENROAD) scripts/cell_report.tcl > $(BUILD)/eco/cells.rpt; status=$$?; \
+	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/eco/cells.rpt; exit $$status
 
 # both reports must refuse their bad cases
 report-selftest:
@@ -177,12 +187,12 @@ report-selftest:
 	  grep -q "^FAIL $$item" $(BUILD)/selftest/cell_report.log || { echo "not refused: $$item"; exit 1; }; done
 	@grep -h '^FAIL' $(BUILD)/selftest/clock_report.log $(BUILD)/selftest/cell_report.log
 
-signoff-routed: $(BUILD)/route/mps.def
+signoff-routed: $(BUILD)/eco/mps.def
 	signoff run signoff/mps.toml -j 4 --only slack,electrical,clocks --out build/signoff-pd
 
-picture-routed: $(BUILD)/route/mps.def
-	CHECK_DEF=$< PICTURE=$(BUILD)/route/mps_routed.png $(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/route/picture.log
-	convert $(BUILD)/route/mps_routed.png -resize 1400x -colors 64 runs/mps_routed.png
+picture-routed: $(BUILD)/eco/mps.def
+	CHECK_DEF=$< PICTURE=$(BUILD)/eco/mps_routed.png $(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/eco/picture.log
+	convert $(BUILD)/eco/mps_routed.png -resize 1400x -colors 64 runs/mps_routed.png
 
 picture: $(BUILD)/place/mps.def
 	CHECK_DEF=$< PICTURE=$(BUILD)/place/mps_placed.png $(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/place/picture.log

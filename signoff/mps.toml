@@ -11,7 +11,7 @@ build = "build/mps"
 
 [files]
 synth = "$build/synth/mps.v"
-def = "$build/route/mps.def"
+def = "$build/eco/mps.def"
 gds = "$build/final/mps.gds"
 
 # Drop is judged at the slow corner. The block is fed from one row of bumps across its middle, each rail's
