@@ -27,16 +27,16 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_COPIES)): $(HANDOFF)/%: $(BUILD)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/inputs.sha256: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef flow/config.tcl flow/domains.tcl flow/handoff.tcl $(CONSTRAINTS) FORCE
+$(HANDOFF)/inputs.sha256: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef flow/config.tcl flow/domains.tcl flow/handoff.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(addprefix $(HANDOFF)/,$(HANDOFF_WRITTEN)) &: $(HANDOFF)/inputs.sha256
 	$(call layout_stage,flow/handoff.tcl,$(HANDOFF)/handoff.log)
 
 # The schedule is copied from the last clock report, which must have measured the final layout.
-$(HANDOFF)/mps_clocks_%.rpt: $(BUILD)/route/clocks_%.rpt $(BUILD)/route/mps.def
+$(HANDOFF)/mps_clocks_%.rpt: $(BUILD)/eco/clocks_%.rpt $(BUILD)/eco/mps.def
 	@measured=$$(awk '$$1 == "layout" { print $$5 }' $<); \
-	test "$$measured" = "$$(sha256sum < $(BUILD)/route/mps.def | cut -d' ' -f1)" || \
+	test "$$measured" = "$$(sha256sum < $(BUILD)/eco/mps.def | cut -d' ' -f1)" || \
 	  { echo "$< is not of the final layout: run make clock-report"; exit 1; }
 	cp $< $@
 

@@ -10,20 +10,20 @@ define_corners slow typical fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $typical_libs { read_liberty -corner typical $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $route_dir/mps.odb
+read_db $eco_dir/mps.odb
 set ::clock_tree_built 1
 
 # physical netlist with fill, taps and supplies
 write_verilog -include_pwr_gnd $handoff_dir/mps_physical.v
 
 # both modes, written out flat
-read_spef $route_dir/mps.spef
+read_spef $eco_dir/mps.spef
 read_sdc -mode func $func_sdc
 set_mode shift
 define_scene shift_slow -mode shift -liberty $slow_libs
 define_scene shift_typical -mode shift -liberty $typical_libs
 define_scene shift_fast -mode shift -liberty $fast_libs
-read_spef $route_dir/mps.spef
+read_spef $eco_dir/mps.spef
 read_sdc -mode shift $shift_sdc
 set_mode func
 foreach mode {func shift} {
