@@ -329,6 +329,29 @@ of this row, must keep their own drop within 1.0% of the supply on VDD and
 0.9% on VSS at SS (6.3 and 5.7 mV). A bump row that differs from the one above
 needs the block's drop analysed again.
 
+Changes after release
+---------------------
+
+A later change to the released block is made as an ECO on the released
+database, so that ``make`` still rebuilds the release exactly. The RTL, the
+constraints and the flow's stages up to ``eco`` stay as released. The change is
+a script of its own that reads the database of the ECO stage, applies its edits
+(sizing, buffering, spare cells or rewiring, for a functional change the
+synthesized fan-in cones of the changed registers), and repairs, legalizes,
+routes the changed nets and extracts as the ECO stage does. Any RTL or bench
+change stands as a patch in ``eco/``, which ``make`` applies to a copy of the
+sources, so that the bench, the equivalence check and synthesis read the
+changed design while the released files stay untouched.
+
+Each ECO has a sign-off configuration of its own in ``signoff/``. It includes
+the same limits, names the ECO's database as its layout, and holds a
+``[frozen]`` table whose start is the released database and which keeps the
+outline, the pins and every cell that the change does not name, with a reason
+for each exception. Its own targets are the figures that the change must move.
+The ECO is accepted when that configuration gives SIGNOFF PASS and the project's
+own checks (route gate, clock and cell reports, scan shift, four-state check and
+equivalence against the patched RTL) pass on its database.
+
 Known limitations
 -----------------
 
