@@ -12,3 +12,4 @@ route-second-call,route,96,,,,4.2,0,5.5,0,0
 cts-final,cts,96,64515,15308,74,19.0,0,9.8,,
 route-final,route,96,61613,15399,74.2,35.8,0,9.2,0,0
 shift-modes-grid,route,96,60263,15215,73.4,14.6,0,7.3,0,0
+eco-routed,eco,96,60285,15216,73.4,14.6,0,10.1,,0
