@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD:-build/mps}
 
-for stage in final route cts place; do
+for stage in final eco route cts place; do
   if [ -f "$build/$stage/mps.v" ]; then
     echo "$build/$stage/mps.v"
     exit 0
