@@ -19,7 +19,7 @@ on the routed layout padded ends that met it too, and added 1,210 buffers for fo
 The routed layout
 -----------------
 
-The stage was run with ``make eco BUILD=build/h3`` on a copy of the routed layout. The stamps of
+The stage was run with ``make eco`` on a copy of the build folder. The stamps of
 that copy predated the last changes to ``flow/config.tcl`` and the assertions of the RTL, so the
 same command rebuilt it from synthesis first. The rebuilt layout had the router's figures of the
 earlier build (setup +14.6 ps and hold +7.3 ps in the router's session, no router violation).
@@ -95,7 +95,7 @@ The run took 4 minutes 19 seconds.
 Not checked
 -----------
 
-The route gate (``make check-route BUILD=build/h3``) passed on the stage's output of the routed
+The route gate (``make check-route BUILD=build/mps-copy``) passed on the stage's output of the routed
 layout, with 62,203 signal nets routed and none open, no router violation, and worst functional hold
 at FF of +10.1 ps. All other figures are the flow's own, on its own extraction. Sign-off was not
 run on either layout of this record, the route gate was not run on the spoiled copy, and the final

@@ -2,7 +2,7 @@ Hand-off views read as the chip reads them
 ==========================================
 
 The views of ``mps`` were built by ``make handoff`` in a copy of the build folder
-(``BUILD=build/h4``), rerun from the floorplan on commit ``01defc4`` with the post-route ECO stage
+(``BUILD=build/mps-copy``), rerun from the floorplan on commit ``01defc4`` with the post-route ECO stage
 that was then in the working tree but not yet committed. That stage added 1,210 cells and resized 71,
 and the hand-off was made from its database and extraction (DEF SHA-256 ``b486bf5adc82d0e6``). The
 MANIFEST of the folder lists each file with its SHA-256, the commit and the state of the tree. The
@@ -39,7 +39,7 @@ complement of what was shifted in.
 Integrator's read
 -----------------
 
-``make handoff-check BUILD=build/h4`` writes a top, ``mps_top``, with every port of the netlist
+``make handoff-check BUILD=build/mps-copy`` writes a top, ``mps_top``, with every port of the netlist
 wired to an instance ``u_mps``. One session reads the technology LEF and the abstract, the three
 views as corners slow, typical and fast, and the top. Another reads the kit's LEFs and SS Liberty,
 the netlist without fill and both constraints files, each in its own mode. Neither log holds a
@@ -53,13 +53,13 @@ warning or an error:
    PASS pins typical           1418 pins as in the abstract
    PASS pins fast              1418 pins as in the abstract
    PASS connections            every pin of u_mps on a net of the top
-   PASS messages views: none in build/h4/handoff/check/views.log
+   PASS messages views: none in build/mps-copy/handoff/check/views.log
    PASS link                   final netlist
-   PASS read func              build/h4/handoff/mps_func.sdc
+   PASS read func              build/mps-copy/handoff/mps_func.sdc
    PASS clocks func            core_clk cfg_clk iommu_clk net_clk
-   PASS read shift             build/h4/handoff/mps_shift.sdc
+   PASS read shift             build/mps-copy/handoff/mps_shift.sdc
    PASS clocks shift           scan_clk
-   PASS messages constraints: none in build/h4/handoff/check/constraints.log
+   PASS messages constraints: none in build/mps-copy/handoff/check/constraints.log
 
 ``make handoff-check-selftest`` gives the check an abstract with ``strm_last`` renamed and
 functional constraints with the two lines of ``tests/cases/handoff_bad.sdc`` appended. Both sessions
@@ -71,20 +71,20 @@ fail:
    [WARNING ORD-2001] LEF macro mps pin strm_lost missing from liberty cell.
    [WARNING STA-0366] port 'no_such_port' not found.
    [WARNING STA-0363] pin 'u_no_such_cell/A' not found.
-   FAIL messages constraints: 4 warnings or errors in build/h4/handoff/selftest/constraints.log
+   FAIL messages constraints: 4 warnings or errors in build/mps-copy/handoff/selftest/constraints.log
 
 Ports against sign-off
 ----------------------
 
-``signoff run signoff/mps.toml -j 4 --only slack --out build/signoff-h4 -D build=build/h4`` passed
+``signoff run signoff/mps.toml -j 4 --only slack --out build/signoff-copy -D build=build/mps-copy`` passed
 36 of 36 items on the same layout (setup +21.2 ps at SS, hold +11.7 ps at FF). Its timing folder
 gives the worst slack of every path to or from a port and the clock arrival at each budget's
 reference register. ``scripts/view_ports.py`` takes the views' arcs at 10 ps on the clock and data
 pins and 5 fF on outputs, adds each port's budget from ``mps_func.sdc``, and gives the worst port
 of each group::
 
-   scripts/view_ports.py build/h4/handoff/mps_slow.lib build/h4/handoff/mps_fast.lib \
-     build/h4/handoff/mps_func.sdc build/signoff-h4/timing/func
+   scripts/view_ports.py build/mps-copy/handoff/mps_slow.lib build/mps-copy/handoff/mps_fast.lib \
+     build/mps-copy/handoff/mps_func.sdc build/signoff-copy/timing/func
 
 The view's margin is the period less the setup arc and the budget for an input, and the period less
 the clock-to-output arc and the budget for an output. For hold it is the early clock-to-output arc
