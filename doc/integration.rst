@@ -302,9 +302,8 @@ Power
 
 On the sustained workload sign-off computes 168 mW for the block at SS, of
 which 144 mW is in the 19 register files. These figures come from the power
-check of the whole sign-off run of commit ``14a697c``, recorded in the run
-record Whole sign-off of commits 21c6130 and 14a697c. The register files have only a typical Liberty
-view, whose power is about 6 mW for each macro on the workload. Sign-off adds
+check of the whole sign-off run of commit ``a7d5f81``, recorded in the run
+record Release 1.0. The register files have only a typical Liberty view, whose power is about 6 mW for each macro on the workload. Sign-off adds
 1.5 mW to each macro's own Liberty power, the assumed draw of a register file
 at full rate (28.5 mW for the 19), and the 144 mW contain that addition. The
 figures are estimates, since those views are typical only.
@@ -357,8 +356,8 @@ Known limitations
 
 None of these fails a check:
 
-- Hold at FF has its thinnest margin, 8.7 ps in the whole sign-off run of
-  commit ``14a697c``, on the scan paths between neighbouring flops of a chain
+- Hold at FF has its thinnest margin, 9.5 ps in the whole sign-off run of
+  commit ``a7d5f81``, on the scan paths between neighbouring flops of a chain
   (Hold at the fast corner by class).
 - The register files have a typical Liberty view only, so every figure that
   rests on their timing or power, the drop included, is an estimate.
