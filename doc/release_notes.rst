@@ -1,0 +1,63 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of ``mps`` is commit ``a7d5f81``, tagged ``v1.0``. It is the first release of the
+block to chip integration: a flat ASAP7 layout of 293.166 by 73.44 um with 96 in-flight slots,
+19 register files and 48,415 synthesized cells, signed off in both modes at SS, TT and FF. The run
+that releases it is recorded in the run record Release 1.0.
+
+Results
+~~~~~~~
+
+Figures are those of the whole sign-off run of ``a7d5f81`` and of the project's clock and cell
+reports on the same layout.
+
+=================================== ============================== ====================================
+Target                              Limit                          Release 1.0
+=================================== ============================== ====================================
+core_clk setup, SS                  851 ps period                  +21.2 ps
+hold, both modes, SS / TT / FF      0 ps                           +28.7 / +19.2 / +9.5 ps
+clock insertion, SS                 at most 380 ps                 361.2 ps (core_clk)
+skew within a domain, SS            at most 60 ps                  51.9 ps (core_clk)
+scheduled groups, SS                within 15 ps of -70 ps         -69.8 ps and -69.3 ps
+SLVT cells                          at most 32%                    8.3%
+hold buffers                        under 7% of cell area          2.60%
+static IR drop, SS                  at most 3% per rail            2.02% VDD, 2.07% VSS
+throughput                          at most 65 net_clk cycles      65 cycles a page
+cells                               at most 97,000                 48,415 synthesized, 60,266 placed
+die area                            at most 21,531 um2             21,530 um2
+power, workload, SS                 none                           168 mW, 144 mW of it in the macros
+DRC, LVS, router violations         none                           pass, pass, 0
+=================================== ============================== ====================================
+
+Views delivered
+~~~~~~~~~~~~~~~
+
+``make handoff`` builds the views from the final layout into ``build/mps/handoff/``, with a
+manifest of their SHA-256 sums. They are the GDS, the abstract LEF, Liberty views at SS, TT and
+FF in functional mode, the netlist without fill and taps and the physical netlist with them, one
+SPEF (the kit has one RC rule set), an SDC for each of the modes ``func`` and ``shift``, the clock
+reports with the skew schedule, and the scan chain tables. The Integration notes describe each
+file and how to read it.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Hold at FF has its thinnest margin, 9.5 ps, on scan SI paths between neighbouring flops.
+  Register-file inputs keep at least 25.5 ps.
+- The register files have a typical Liberty view only. Every figure that rests on their timing
+  or power, the IR drop included, is an estimate, and so is every arc through them in the views.
+- At SS the Liberty view reads the ``hfi_`` outputs about 85 ps better than sign-off does, for a
+  reason not yet found. Those outputs should be budgeted from sign-off's figure. The views leave
+  out the ports' driving cell, so the inputs read 3 to 28 ps better than at sign-off.
+- The walker's rate on clean words is checked only as the difference between a long and a short
+  clean walk, so a change that slowed every walk equally would pass the bench.
+- The Interface chapter does not say whether a swap whose ID the block has allocated but not yet
+  offered on AW counts as outstanding, and the bench avoids that window. A fabric that answers an
+  ID only after its AW handshake does not reach it.
+- The start-state runs cover the reset test from all ones and three random states. The other
+  bench runs start from the simulator's default state.
+- The GDS holds the register files as named references without layout.
