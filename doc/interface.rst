@@ -159,9 +159,8 @@ Counters are 32 bits and wrap. PAGES_SENT counts a page once its buffer is
 freed, which the core sees a few cycles after its last beat. Pages discarded
 after a stream reset are not counted.
 
-An event bit is set by its cause and cleared by writing 1 to it. A cause in the
-same cycle as the clearing write wins. csr_irq is the OR of the events that
-IRQ_ENABLE enables, registered in cfg_clk.
+An event bit is set by its cause and cleared by writing 1 to it. csr_irq is
+the OR of the events that IRQ_ENABLE enables, registered in cfg_clk.
 
 Pass control
 ------------
@@ -211,7 +210,31 @@ zero. Up to 16 are outstanding. AW and W are offered together and each is held
 until its own handshake. The old word returns on R with hfi_rid equal to the
 request's ID, in lane hfi_awaddr[5:3] of hfi_rdata, with hfi_rlast high, and
 the response on B with the same ID. The word is landed when both have
-arrived, in either order. A tag is reused only after that.
+arrived, in either order or in the same cycle. A tag is reused only after
+that.
+
+The block takes the lowest free tag when it prepares an AtomicSwap. While the
+swap on offer waits for hfi_awready or hfi_wready, the next one waits inside
+the block with its ID taken but not yet offered. That ID counts as
+outstanding, and an R or B with it would be taken as the swap's response. The
+fabric therefore answers on IDs 16 to 31 only for swaps that it has accepted.
+No ID is taken while PASS_ACTIVE is 0, and a response on a swap ID is then
+ignored. A request waiting inside has not been issued, and what meets it has
+the following outcome:
+
+================ ==========================================================================
+Meets it         Outcome
+================ ==========================================================================
+STOP             The request is withdrawn and its ID freed. It is never offered, and its
+                 bitmap word keeps its bits for a later pass. The swap on offer is held to
+                 its handshakes and lands.
+PAUSE            The request stays inside with its ID and is the first AtomicSwap offered
+                 after PAUSE returns to 0.
+core reset       The request and the swap on offer are dropped without a handshake, and
+                 both bitmap words keep their bits.
+end of window    When the request is the window's last word, the pass waits for it to be
+                 offered and to land, and PASS_ACTIVE stays high until then.
+================ ==========================================================================
 
 If hfi_rresp or hfi_bresp of a swap is not OKAY, the old word is unknown. The
 word then lands as all ones, so every page of the word is sent, SWAP_ERRORS
@@ -282,24 +305,54 @@ and a page is requeued by marks at most once for each claim.
 Where requests meet
 -------------------
 
+Where two requests meet on one register, slot, ID or buffer, the outcome is
+as follows. Where the order is free, both outcomes are correct and software
+and the fabric must accept either.
+
 ============================================ =================================================================
 Case                                         Outcome
 ============================================ =================================================================
-mark and completion on one slot, one cycle    the mark counts: a slot in READ and not on its requeued copy
-                                              completes as redirtied and is read again
-duplicate descriptor hit and completion on    the hit counts: the slot goes back to WAIT, is read again, and
-one slot, one cycle                           the descriptor is dropped
-claim and requeue push the read queue in one  the requeue goes first; the claim waits one cycle
+mark and completion on one slot, one cycle   The mark counts. A slot in READ and not on its requeued copy
+                                             completes as redirtied and is read again.
+duplicate descriptor hit and completion on   The hit counts. The slot goes back to WAIT and is read again,
+one slot, one cycle                          and the descriptor is dropped.
+claim and requeue push the read queue in one The requeue goes first, and the claim waits one cycle.
 cycle
-AtomicSwap word lands while the walker        the landing word takes the write port; the clear follows in a
-clears a bit                                  later cycle
-register write during a pass                  the pass keeps its copy; the value applies at the next start
-START while a pass is active or pending       one start stays pending until the pass has ended and the
-                                              queue is empty
-duplicate descriptors of one page             each finds the page in flight and is dropped
-R beats of ID 0 and of swap IDs interleaved   each beat goes to its own page buffer or word, in order
-mark and claim of the same page, one cycle    the mark is ignored, because the claimed slot is read later
-register read and write, one cycle            order free; the read returns the old or the new value
+mark and claim of the same page, one cycle   The mark is ignored, because the claimed slot is read later.
+mark and the read request of its page        Order free. The mark is ignored as in WAIT or sets the redirtied
+                                             bit as in READ. Either is safe, since its write was visible
+                                             before the request.
+duplicate descriptors of one page            Each finds the page in flight and is dropped.
+AtomicSwap word lands while the walker       The landing word takes the write port, and the clear follows in
+clears a bit                                 a later cycle.
+R and B of one AtomicSwap, in one cycle or   The word lands once, when the later of the two has arrived.
+a few cycles apart                           SWAP_ERRORS counts the swap once if either is in error.
+R beats of ID 0 and of swap IDs interleaved  Each beat goes to its own page buffer or word, in order.
+AtomicSwap prepared but not yet offered      As given under AtomicSwaps.
+START while a pass is active or pending      One start stays pending until the pass has ended and the queue
+                                             is empty.
+STOP and the end of a pass with a START      Order free. If STOP acts first, it cancels the pending start.
+pending                                      If the pass ends first, the next pass starts and STOP ends it.
+                                             Either way no AtomicSwap is offered after STOP acts.
+STOP while PAUSE is 1                        The landed words are walked up to their first set bit. The pass
+                                             ends while paused only if no landed word holds a set bit, and
+                                             otherwise once PAUSE returns to 0.
+PAUSE when no AtomicSwap is left to issue    As STOP while PAUSE is 1.
+at the end of the window
+register write during a pass                 The pass keeps its copy, and the value applies at the next start.
+register write and the copy at a pass start  Order free. The pass takes the old or the new value of the
+                                             register.
+register read and write, one cycle           Order free. The read returns the old or the new value.
+counter read or write while it counts        A write has no effect and the count goes on. A read returns the
+                                             count before or after the step.
+clearing write and cause of one event        The cause wins, and the event stays set.
+register reset and a response waiting for    The response is withdrawn and never offered. The register port's
+csr_bready or csr_rready                     manager must be reset with cfg_rst_n, since AXI cannot cancel
+                                             the access.
+event cause during a register reset          The event is set once the register reset has ended.
+START pending at a register reset            The start stays pending. The pass starts after the reset with
+                                             the register values then written.
+stream reset with a START pending            The pending start is cancelled, as by STOP.
 ============================================ =================================================================
 
 Resets
