@@ -402,3 +402,29 @@ In steady state the block sends one page every 65 net_clk cycles, header
 included, with the receiver always ready and a host read latency of up to about
 130 ns. It issues up to four page reads (16 KiB) at a time and drains one
 dirty-log mark per core cycle.
+
+Walk rate
+~~~~~~~~~
+
+The walker takes a bitmap word without a set bit in one core cycle. At the
+ports its rate shows after the last word of a window of n words (1 to 64) has
+landed, with no other traffic, the read queue empty and the page buffers free.
+The table counts core cycles from the edge that takes the window's last R beat
+of an AtomicSwap, whose B came earlier. Every figure is exact, because no
+step in the path waits.
+
+============================================================ ============
+Event                                                        Core cycles
+============================================================ ============
+the walker takes the half                                    5
+a clean half is handed back, or the descriptor of a set      n + 10
+bit in the last word is written
+first edge with hfi_awvalid high for the first AtomicSwap    n + 15
+of a pass queued behind a clean window
+first edge with hfi_arvalid high for the read of a page      n + 21
+whose bit is the only one set, in the last word
+============================================================ ============
+
+The walk itself, from taking the half to handing it back, thus takes n + 5
+cycles, one inside the bound that the Specification gives under Harvester and
+segment buffer.
