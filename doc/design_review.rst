@@ -234,3 +234,155 @@ Each was worked through on the frozen RTL and the routed layout.
        the scheduled groups clock the macros 70 ps early.
      - hold paths by class at FF, in both modes, on the routed layout
      - passed: layout timing
+
+Where requests meet
+-------------------
+
+The Interface chapter gives the outcome wherever two requests meet on one
+register, slot, ID or buffer, in its table under Where requests meet, under
+AtomicSwaps and under Resets. Each case is listed below with the bench run
+that covers it. The counts are printed by that run in the sign-off bench run
+of commit ``f6e67fe`` (``--only lock,design,bench,coverage``), in which every
+run passed. Where the pins cannot show the cycle of a meeting, the row names
+the protocol model or RTL assertion that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 14 50
+
+   * - ID
+     - Case
+     - Stated under
+     - Covered by
+   * - M-1
+     - mark and completion on one slot, one cycle
+     - Where requests meet
+     - +test=marks, with writes chased to the last beat, and slot_pipeline for the cycle itself
+   * - M-2
+     - duplicate descriptor hit and completion on one slot, one cycle
+     - Where requests meet
+     - +test=duplicates, and the slot_pipeline cover of a hit on a slot completing in the same cycle
+   * - M-3
+     - claim and requeue push the read queue in one cycle
+     - Where requests meet
+     - the read queue assertion in +test=marks and +test=duplicates, and slot_pipeline
+   * - M-4
+     - mark and claim of the same page
+     - Where requests meet
+     - +test=marks, claimed pages marked twelve times and each sent once. The cycle is not
+       visible at the pins.
+   * - M-5
+     - mark and the read request of its page
+     - Where requests meet
+     - +test=marks, 64 pages written at their read request with hfi_arready high one cycle in
+       ten: 25 marks found the slot in READ and 39 in WAIT
+   * - M-6
+     - duplicate descriptors of one page
+     - Where requests meet
+     - +test=duplicates, eight more sweeps of a word in flight, DUPLICATE_HITS exact
+   * - M-7
+     - AtomicSwap word and walker clear at the segment buffer
+     - Where requests meet
+     - the walker's write port assertion in every run, +test=window with whole words at both
+       ends of each half, and the segment_buffer cover of a clear yielding to a returning word
+   * - M-8
+     - R and B of one AtomicSwap close together
+     - Where requests meet
+     - +test=errors, 48 swaps in random order up to seven cycles apart: 14 in one cycle at the
+       pins, 3 with B three cycles after R, where both reach the harvester in one cycle
+   * - M-9
+     - R beats of ID 0 and of swap IDs interleaved
+     - Where requests meet
+     - +test=workload and +test=backpressure, scoreboard of every beat
+   * - M-10
+     - AtomicSwap waiting inside and STOP
+     - AtomicSwaps
+     - +test=pause_stop, first swap held 200 cycles on AW: only it is taken, the other words
+       keep their bits, and the next pass takes AWIDs 16 to 31 in turn
+   * - M-11
+     - AtomicSwap waiting inside and PAUSE
+     - AtomicSwaps
+     - +test=pause_stop: no swap taken while paused, then the waiting word with AWID 17
+   * - M-12
+     - AtomicSwap waiting inside and the end of the window
+     - AtomicSwaps
+     - +test=pause_stop: STATUS 01 and PASS_DONE clear while it waits, then the last word
+   * - M-13
+     - AtomicSwap waiting inside and a core reset
+     - AtomicSwaps
+     - +test=reset_core: no swap taken, every word keeps its bits, AWIDs 16 to 31 afterwards
+   * - M-14
+     - START while a pass is active or pending
+     - Where requests meet
+     - +test=pause_stop
+   * - M-15
+     - STOP and the end of a pass with a START pending
+     - Where requests meet
+     - +test=pause_stop, STOP at 24 times around the start of the queued pass: 11 cancelled
+       it, 6 stopped it after 1 to 3 of its 4 words, 7 came after its last
+   * - M-16
+     - STOP while PAUSE is 1
+     - Where requests meet
+     - +test=pause_stop: the pass stays active with set bits landed and ends while paused
+       when all are clear
+   * - M-17
+     - PAUSE with no AtomicSwap left at the end of the window
+     - Where requests meet
+     - +test=pause_stop, the same two outcomes with all six swaps outstanding at the PAUSE
+   * - M-18
+     - register write during a pass
+     - Where requests meet
+     - +test=window and +test=duplicates (R2-3)
+   * - M-19
+     - register write and the copy at a pass start
+     - Where requests meet
+     - +test=window, WINDOW_WORDS written at 24 times around the start of a queued pass: 15
+       trials took the old value and 9 the new
+   * - M-20
+     - register read and write in one cycle
+     - Where requests meet
+     - +test=window, in the register map check
+   * - M-21
+     - counter read or write while it counts
+     - Where requests meet
+     - +test=workload, 80 writes to counters, 12 with a step between the reads around them,
+       and all counters exact at the end
+   * - M-22
+     - clearing write and cause of one event
+     - Where requests meet
+     - +test=errors, FABRIC_ERROR cleared at 24 times around a read error: within 20 ns after
+       it 2 trials kept the event and 9 cleared it. A cause at or after the write's edge must
+       leave it set, but the same cycle cannot be singled out at the pins.
+   * - M-23
+     - register reset and a response waiting for its ready
+     - Where requests meet
+     - +test=reset_cfg_iommu, a write response and read data held at the reset, neither
+       offered after it
+   * - M-24
+     - event cause during a register reset
+     - Where requests meet
+     - +test=reset_cfg_iommu, an iommu reset inside a register reset sets LOG_LOST after it
+   * - M-25
+     - START pending at a register reset
+     - Where requests meet
+     - +test=reset_cfg_iommu, the pending pass runs with the window written after the reset
+   * - M-26
+     - stream reset with a START pending
+     - Where requests meet
+     - +test=reset_net: STATUS 11 at the reset, no swap of the pending pass, STATUS 00 after
+   * - M-27
+     - core reset and transfers in flight
+     - Resets
+     - +test=reset_core (DR-6, DR-7)
+   * - M-28
+     - stream reset and page reads in flight
+     - Resets
+     - +test=reset_net (R2-1)
+   * - M-29
+     - iommu reset and marks in the dirty-log FIFO
+     - Resets
+     - +test=reset_cfg_iommu and +test=reset_all
+   * - M-30
+     - resets that overlap
+     - Resets
+     - +test=reset_all, 72 resets of nine kinds
