@@ -29,10 +29,36 @@ stuck at 1                                       cycles to walk instead of 69   
 The last mutant needed a rate that the specification did not state. It now states that a word
 without a set bit costs the walker one core cycle and that a clean half of n words is handed back
 within n + 6 core cycles of its hand-over. A probe inside the walker, outside the bench, measured
-n + 5 on all 73 clean halves of the twelve runs at four seeds, and 2n + 3 with the mutant. The bench
-may not reach inside the block, so its check works from the pins: only the last half of a pass is
-visible there, and the check bounds the difference between a 64-word and a short clean walk. A
-change that slowed every walk by the same few cycles would pass it.
+n + 5 on all 73 clean halves of the twelve runs at four seeds, and 2n + 3 with the mutant. At first
+the bench bounded only the difference between a 64-word and a short clean walk, which a change that
+slowed every walk by the same few cycles would pass.
+
+Absolute walk rate
+------------------
+
+The Interface chapter now gives the walk rate at the ports, under Walk rate, with the fixed cycles
+of the pipeline around the walker. From the edge that takes a window's last AtomicSwap R beat, the
+first AtomicSwap of a pass queued behind a clean window of n words comes n + 15 core cycles later,
+and the read of a page whose bit is the only one set, in the last word, n + 21. The window run
+checks both figures exactly at 64 words and at a short window.
+
+``tests/cases/walk_late.patch`` delays the walker's first word read by one cycle after it takes a
+half, so every walk takes one cycle more. It was applied to an unpacked copy of commit ``f80a941``
+and the window run was made there and in the unchanged checkout with ``tools/run_bench.sh window``:
+
+================= =============================== ===============================
+Window            ``f80a941``                     with ``walk_late.patch``
+================= =============================== ===============================
+64 words, clean   79 cycles, PASS                 80 cycles, FAIL
+64 words, set bit 85 cycles, PASS                 86 cycles, FAIL
+16 words, clean   31 cycles, PASS                 32 cycles, FAIL
+16 words, set bit 37 cycles, PASS                 38 cycles, FAIL
+================= =============================== ===============================
+
+.. code-block:: text
+
+   ERROR at 77404.062 ns: a clean walk of 64 words took 80 core cycles from the last AtomicSwap word to the next pass, not 79
+   BENCH FAIL window: 4 errors, first: a clean walk of 64 words took 80 core cycles from the last AtomicSwap word to the next pass, not 79
 
 Three faults of the bench itself were found on the way and mended: a stray R or B on a swap ID in
 the four cycles between the tag's allocation and its AW was taken as the real response (stray swap
@@ -42,7 +68,10 @@ later pass.
 
 With these tests ``signoff run --only lock,design,bench,coverage,mutants`` caught 29 of 30 sampled
 mutants and 20 of 20 control mutants on commit ``14a697c``, and 30 of 30 and 20 of 20 with the
-walk-rate check, with the bench still at twelve runs of 7 to 11 s together.
+walk-rate check, with the bench still at twelve runs of 7 to 11 s together. On ``f80a941``, with the
+absolute walk rate and the cases where two requests meet, ``make signoff-function`` caught 30 of 30
+and 20 of 20 (one more control mutant proved equivalent), covered 99.7% of lines and 99.4% of
+branches, and took 26.8 s of simulation for the twelve runs.
 
 Weak points
 -----------
@@ -50,8 +79,6 @@ Weak points
 - The test of the clear pointer relies on the clear queue starting all zeros or all ones, as in
   the mutant runs. From a random start the stale clears can miss.
 - The release-clear mutant is caught at about two of the twelve swept phases.
-- The interface chapter does not say whether a response whose ID the block has allocated but not
-  yet offered on AW is outstanding. The bench now avoids that window.
-- From an all-ones start state, the RTL's assertions fire at time 0, because their
-  ``disable iff`` term sees the reset deasserted before it has acted. Sign-off's runs start from
-  other states and are not affected.
+- The walk rate is checked exactly only on the last half of a window, which the pins show.
+  Earlier halves are walked while later words are still being swapped and are judged only
+  through the data.
