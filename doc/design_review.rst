@@ -219,8 +219,9 @@ Each was worked through on the frozen RTL and the routed layout.
      - Each assertion also waits for its own domain's first synchronized
        reset cycle. Only assertion code changed, and the synthesized netlist
        is identical.
-     - make start-states: +test=reset_all from all ones and from random
-       states 1, 2 and 3, resets at 32 ns alone and together
+     - make start-states: all twelve tests from all ones, each also from
+       one random state, and the four reset tests from random states 1, 2
+       and 3, resets at 32 ns alone and together
      - passed: start-state runs
    * - F-2
      - The register files have a typical view only, so their 50 ps input
@@ -234,6 +235,29 @@ Each was worked through on the frozen RTL and the routed layout.
        the scheduled groups clock the macros 70 ps early.
      - hold paths by class at FF, in both modes, on the routed layout
      - passed: layout timing
+   * - F-3
+     - The walk-rate check bounded only the difference between a clean walk
+       of 64 words and a short one. A walker that took one cycle more on
+       every walk passed the bench.
+     - minor
+     - The Interface chapter gives the walk rate at the ports as exact
+       figures from the last AtomicSwap R beat of a window, and the bench
+       checks them.
+     - +test=window, walks of 64 words and of a shorter window, clean and
+       with a set bit in the last word, and tests/cases/walk_late.patch,
+       which fails it
+     - passed: bench
+   * - F-4
+     - The Interface chapter did not say whether a swap whose ID the block
+       has taken but not yet offered on AW counts as outstanding. A stray
+       response on that ID would be taken as the swap's, and the bench
+       avoided that window.
+     - minor
+     - The ID counts as outstanding from the moment it is taken, and the
+       chapter gives the outcome of STOP, PAUSE, a core reset and the end of
+       the window on such a request.
+     - M-10 to M-13 below
+     - passed: bench
 
 Where requests meet
 -------------------
