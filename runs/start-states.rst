@@ -110,9 +110,35 @@ first at 2,247 ns from all ones and from random state 1, at 2,461 ns from random
 7,453 ns from random state 3. Without the simulator on the path it failed all four
 runs with exit 127. The copy was then deleted.
 
+Every test
+----------
+
+``make start-states`` was then widened to every bench test (commit ``85a9456``). All twelve tests
+run from all ones, the eight tests without resets also from one random state each, with seeds 1,
+2 and 3 in turn, and the four reset tests from random states 1, 2 and 3, which makes 32 runs. They
+take about three minutes, four at a time with two threads each. All 32 passed on ``85a9456``, with
+the simulator's exit status 0 in each:
+
+==================== ===================================== ==========================
+Test                 Start states                          Longest run
+==================== ===================================== ==========================
+workload             all ones, random 1                    8 s
+marks                all ones, random 2                    23 s
+duplicates           all ones, random 3                    14 s
+backpressure         all ones, random 1                    8 s
+errors               all ones, random 2                    81 s
+pause_stop           all ones, random 3                    38 s
+window               all ones, random 1                    46 s
+scan_clock           all ones, random 2                    1 s
+reset_core           all ones, random 1, 2 and 3           8 s
+reset_net            all ones, random 1, 2 and 3           25 s
+reset_cfg_iommu      all ones, random 1, 2 and 3           27 s
+reset_all            all ones, random 1, 2 and 3           32 s
+==================== ===================================== ==========================
+
 Not checked
 -----------
 
-Only ``reset_all`` runs from these start states. The other eleven tests still start from the
-simulator's default. The start-state runs were made in the team's simulator only and not in
-Verilator, in which the sign-off bench starts from zeros.
+The eight tests without resets run from one random state each, not three. The start-state runs
+were made in the team's simulator only and not in Verilator, in which the sign-off bench starts
+from zeros.
