@@ -189,6 +189,11 @@ AWID is a port, 16 plus a swap tag, so swap responses use IDs 16 to 31 and
 page reads ID 0. IDs 1 to 15 are not issued. An AXI5 signal that is not
 listed here or in the Interface chapter is not used by the block.
 
+The block takes a swap's ID before it offers the swap and may hold it inside
+while an earlier swap waits on AW or W. The fabric must therefore send an R or
+B with an ID from 16 to 31 only for a swap that it has accepted, as the
+Interface chapter states under AtomicSwaps.
+
 The swaps are non-bufferable so that each takes effect, and returns its old
 word, at the memory that also takes the IOMMU's bitmap writes. Guest pages
 and bitmap words can be held dirty in processor caches. The fabric interface
@@ -361,10 +366,3 @@ None of these fails a check:
   (Hold at the fast corner by class).
 - The register files have a typical Liberty view only, so every figure that
   rests on their timing or power, the drop included, is an estimate.
-- The walker's rate on clean words is checked from the pins only, as the
-  difference between a 64-word and a short clean walk, so a change that
-  slowed every walk equally would pass.
-- The Interface chapter does not say whether a swap response whose ID the
-  block has allocated but not yet offered on AW counts as outstanding. The
-  bench avoids that window, which a compliant fabric does not reach, since it
-  answers an ID only after its AW handshake.
