@@ -49,10 +49,15 @@ three views under a generated top, and both constraints files on the final
 netlist, and fails on any warning.
 
 Each Liberty view is written in a session of its own, with only that corner's
-libraries loaded, so the fast view carries the fast clock-to-output. The views
-keep the block's own derating (5% on cells and wires, 10% on the register
-files) but leave out the ports' driving cell, so the chip times its own drivers
-and loads. Their arcs count from the clock pin and include the block's tree,
+libraries loaded, so the fast view carries the fast clock-to-output. The
+inputs' setup and hold arcs keep the block's own derating (5% on cells and
+wires, 10% on the register files). The clock-to-output arcs are written without
+it, so the chip should derate the block's delay arcs itself, for example with
+``set_timing_derate -late 1.05 -cell_delay`` and ``-early 0.95`` on the
+``mps`` cell. The views leave out the ports' driving cell, so the chip times
+its own drivers and loads. Each output pin's capacitance is the block's own
+wire on that port, up to 30 fF on hfi_araddr and 26 fF on the stream, and the
+load axis of its arcs counts from there. Their arcs count from the clock pin and include the block's tree,
 while the port budgets below count from the mean arrival at the port registers
 (about 310 to 330 ps at SS and 190 to 210 ps at FF). Exceptions given with
 ``-through`` or ``-to`` are not modelled, which can only make a view tighter.
@@ -60,11 +65,10 @@ Shift mode has no view, and ``mps_shift.sdc`` stands for it.
 
 The views leave out or estimate the following. The register files have a
 typical Liberty view only, so every arc through them is an estimate at SS and
-FF. The inputs read 3 to 28 ps better in the views than at sign-off, because
-sign-off drives each port with a BUFx4. At SS the ``hfi_`` outputs read about
-85 ps better in the view than at sign-off (margin of 227 ps implied against
-142 ps measured), which is not yet explained, so the chip should budget those
-outputs from sign-off's figure. ``csr_araddr[1:0]`` and ``csr_awaddr[1:0]`` have
+FF. The inputs read 1 to 28 ps better in the views than at sign-off, because
+sign-off drives each port with a BUFx4. The outputs, read at the pin's own
+capacitance plus 5 fF and without derating, agree with sign-off within 6 ps.
+``csr_araddr[1:0]`` and ``csr_awaddr[1:0]`` have
 no arcs, because nothing reads them. The GDS holds the register files as named
 references without layout. The comparison is recorded in the run record of the
 hand-off views.

@@ -119,8 +119,63 @@ drives every port with a BUFx4_ASAP7_75t_R that the views leave out. The worst i
 inputs, where sign-off keeps 36.9 ps. Output hold and the other outputs agree within 14 ps, except
 the stream's output hold, which the FF view gives 27 ps less than sign-off does. The views say
 that the fabric's outputs at SS are 85 ps better than sign-off finds them (227.1 against 142.0 ps).
-That difference was not explained in this run. Until it is, the top should take the hfi output
-budget from sign-off's figure and not from the SS view.
+That difference was not explained in this run, and is explained under Output load below.
+
+Output load
+-----------
+
+The 85 ps came from ``scripts/view_ports.py`` and not from the views. For each output,
+``write_timing_model`` gives the pin a ``capacitance`` equal to the block's own wire on that port
+net, and the load axis of its arcs counts the whole net, so it starts at that value. The script
+looked the arcs up at 5 fF, below the axis, where the table is extrapolated. Long port wires are
+found on hfi_araddr (40 of 52 pins over 3 fF, up to 29.9 fF), the stream outputs (196 of 515 over
+3 fF, up to 25.9 fF) and scan_out (up to 39.1 fF). Every other output pin holds under 3 fF. The
+driver of hfi_araddr[49] sits about 110 um from its pin, which holds 27.92 fF, and its arc reads
+560.0 ps at 5 fF against 648.4 ps at 32.92 fF, the load that a top adding its 5 fF to the pin's
+own capacitance looks up. A small top in sta that reads ``mps_slow.lib`` with ``set_load 5`` on
+the port took 32.92 fF and 647.2 ps. The stream's worst output read 13 ps too well for the same
+reason, within the spread of the other groups, so only the fabric's group stood out.
+
+The script now adds each output pin's capacitance to the load. On the views and the sign-off
+timing folder of release 1.0 (commit ``a7d5f81``):
+
+.. code-block:: text
+
+   scripts/view_ports.py build/mps/handoff/mps_slow.lib build/mps/handoff/mps_fast.lib \
+     build/mps/handoff/mps_func.sdc build/signoff/mps/timing/func
+
+====== ===== ==== ============== =============== ======== ========= ========= ========
+Corner Check Port Clock          Worst port      Margin   Arrival   Expected  Sign-off
+====== ===== ==== ============== =============== ======== ========= ========= ========
+SS     setup in   hfi, core_clk  hfi_awready     397.3    310.9     60.4      36.9
+SS     setup out  hfi, core_clk  hfi_araddr[49]  -137.4   310.9     147.5     141.9
+SS     setup in   dlog, iommu    dlog_valid      554.2    326.8     192.4     173.0
+SS     setup out  dlog, iommu    dlog_ready      263.8    326.8     555.6     553.1
+SS     setup in   strm, net_clk  strm_ready      471.3    280.8     160.4     132.6
+SS     setup out  strm, net_clk  strm_data[98]   26.0     280.8     276.8     280.5
+SS     setup in   csr, cfg_clk   csr_wvalid      634.7    325.3     259.4     240.7
+SS     setup out  csr, cfg_clk   csr_awready     263.3    325.3     538.6     537.0
+FF     hold  in   hfi            hfi_rdata[109]  -171.4   207.0     27.6      26.3
+FF     hold  out  hfi            hfi_araddr[1]   266.1    207.0     51.1      52.9
+FF     hold  in   dlog           dlog_page[24]   -143.7   211.2     59.5      45.7
+FF     hold  out  dlog           dlog_ready      277.0    211.2     57.8      57.0
+FF     hold  in   strm           strm_ready      -146.0   192.7     38.7      29.4
+FF     hold  out  strm           strm_data[323]  258.9    192.7     58.2      58.4
+FF     hold  in   csr            csr_awaddr[3]   -152.2   208.9     48.7      33.8
+FF     hold  out  csr            csr_rdata[0]    269.5    208.9     52.6      52.6
+====== ===== ==== ============== =============== ======== ========= ========= ========
+
+Every output now agrees with sign-off within 6 ps, the stream's output hold included. The inputs
+are unchanged, 1 to 28 ps more optimistic than sign-off.
+
+That agreement is partly a balance of two terms. The SS view was written again from the same
+layout with the derates removed (``unset_timing_derate`` after reading the constraints). Its 1,504
+clock-to-output arcs came out identical to the released view's, while 655 setup and 651 hold arcs
+of the inputs and the clock pins' pulse-width and period checks changed. The clock-to-output arcs
+therefore carry no derating, which on hfi_araddr[49] leaves out about 32 ps of the 5% late
+derate. Sign-off counts the port budget from the reference register's late arrival (334.2 ps)
+and not from the mean (310.9 ps), which takes back 23 ps. The view's arc also rests on the
+flow's extraction, 3 ps slower on that net than sign-off's.
 
 Not checked
 -----------

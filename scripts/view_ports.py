@@ -18,6 +18,8 @@ def read_liberty(path):
     pins = {}
     for name, body in re.findall(r'\n    pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
         direction = re.search(r"direction : (\w+);", body).group(1)
+        found = re.search(r"\n      capacitance : ([\d.]+);", body)
+        capacitance = float(found.group(1)) if found else 0.0
         arcs = []
         for group in re.split(r"\n      timing\(\) \{", body)[1:]:
             kind = re.search(r"timing_type : (\w+);", group).group(1)
@@ -28,7 +30,7 @@ def read_liberty(path):
                 rows = [[float(v) for v in row.split(",")] for row in re.findall(r'"([^"]*)"', values)]
                 tables[table] = (templates.get(template, ([], [])), rows)
             arcs.append((kind, related.group(1) if related else None, early, tables))
-        pins[name] = (direction, arcs)
+        pins[name] = (direction, arcs, capacitance)
     return pins
 
 
@@ -58,7 +60,7 @@ def arc_value(pins, port, kinds, slew, early=False, pick=max):
         if kind not in kinds or is_early != early:
             continue
         point = {"related_pin_transition": slew, "constrained_pin_transition": slew,
-                 "input_net_transition": slew, "total_output_net_capacitance": LOAD}
+                 "input_net_transition": slew, "total_output_net_capacitance": LOAD + pins[port][2]}
         for name in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
             if name in tables:
                 values.append(lookup(tables[name], point))
@@ -108,7 +110,7 @@ for corner, lib, delay in (("SS", slow_lib, "max"), ("FF", fast_lib, "min")):
     pins = read_liberty(lib)
     signoff, references = signoff_slacks(f"{timing}/{corner}/sta.tsv", delay)
     worst = {}
-    for port, (direction, _) in pins.items():
+    for port, (direction, *_) in pins.items():
         group = port.split("_")[0]
         if group not in GROUPS or (port, delay) not in budgets:
             continue
@@ -142,7 +144,7 @@ for corner, lib, delay in (("SS", slow_lib, "max"), ("FF", fast_lib, "min")):
                          periods[clock] if delay == "max" else 0.0, margin, references[clock], expected, reported))
 
 print(f"ports with a budget and no arc in a view: {' '.join(sorted(unarced)) or 'none'}")
-print(f"arcs at {slew:g} ps on the clock and data pins and {LOAD:g} fF on outputs; ps")
+print(f"arcs at {slew:g} ps on the clock and data pins and {LOAD:g} fF beyond each output pin's own capacitance; ps")
 print("corner check group input/output clock worst_port arc budget period view_margin reference expected signoff_slack")
 for row in rows:
     corner, check, group, direction, clock, port, arc, budget, period, margin, reference, expected, reported = row
