@@ -201,7 +201,7 @@ picture: $(BUILD)/place/mps.def
 signoff-function:
 	signoff run signoff/mps.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# the reset test from all ones and from three random start states, with every assertion on
+# every bench test from all ones and from random start states, with every assertion on
 start-states:
 	@BUILD=$(BUILD) tools/start_states.sh
 
