@@ -36,16 +36,15 @@ The planned size is the measured one: the early estimate of about 80,000 cells a
 
 ## Status
 
-Closed: the specification, the interface, the design review, the protocol models, the RTL at 96 slots (frozen; its only later change guards the assertions, with the synthesized netlist unchanged), the testbench with twelve sign-off runs and the start-state runs, equivalence of the final netlist, scan shift through all 16 chains, the four-state check, the floorplan and route gates, the post-route ECO stage (`runs/eco.rst`), the hand-off views and their read-back (`make handoff`, `make handoff-check`, `runs/handoff-views.rst`), the skew schedule, and a layout that meets setup and hold in both modes at SS, TT and FF and passes DRC, LVS and static IR drop.
+Closed: the specification, the interface, the design review, the protocol models, the RTL at 96 slots (frozen; its only later change guards the assertions, with the synthesized netlist unchanged), the testbench with twelve sign-off runs and the start-state runs, the outcome wherever two requests meet (Interface chapter, with a bench case for each and the list in the design review), the exact walk-rate check at the ports, equivalence of the final netlist, scan shift through all 16 chains, the four-state check, the floorplan and route gates, the post-route ECO stage (`runs/eco.rst`), the hand-off views and their read-back (`make handoff`, `make handoff-check`, `runs/handoff-views.rst`), the skew schedule, and a layout that meets setup and hold in both modes at SS, TT and FF and passes DRC, LVS and static IR drop.
 
 Nothing is open in `signoff/pending`. Known weaknesses, which fail no check:
 
 - Hold at FF has the thinnest margin, 9.5 ps on scan SI paths between neighbouring flops. Register-file inputs keep at least 25.5 ps (`runs/hold-fast-corner.rst`).
 - The register files have a typical Liberty view only, so every figure that rests on their timing or power, the IR drop included, is an estimate.
-- At SS the hand-off Liberty view reads the `hfi_` outputs about 85 ps better than sign-off does, which is not explained; the integration notes say to budget them from sign-off's figure.
-- The walker's rate on clean words is checked from the pins only, as the difference between a 64-word and a short clean walk, so a change that slowed every walk equally would pass.
-- The Interface chapter does not say whether a swap response whose ID the block has allocated but not yet offered on AW counts as outstanding, and the bench avoids that window. The other places where two requests meet have not yet been read through as a list.
-- The start-state runs cover `+test=reset_all` from all ones and three random states in the simulator; the other eleven runs start from its default state.
+- The hand-off views' clock-to-output arcs carry no derating, while their input checks do, so the chip derates the block's delay arcs itself (integration notes). The views leave out the ports' driving cell, so the inputs read 1 to 28 ps better than at sign-off.
+- The walk rate is checked exactly only on the last half of a window, which the pins show (`runs/mutants.rst`).
+- The start-state runs take the eight tests without resets from one random state each and the four reset tests from three.
 
 ## Build and test
 
@@ -56,7 +55,7 @@ Nothing is open in `signoff/pending`. Known weaknesses, which fail no check:
 | `make eco` | the post-route ECO stage alone, on the routed database |
 | `make handoff` | the hand-off views with their manifest in `build/mps/handoff/` (after `make clock-report`) |
 | `make handoff-check` | reads the views back as an integrator would, under a generated top |
-| `make start-states` | the reset bench from all ones and from three random start states |
+| `make start-states` | every bench test from all ones and from random start states, 32 runs |
 | `make signoff-function` | bench, coverage and mutants through the sign-off command |
 | `make check-route` | gates the routed layout: macros, supply pins, grid, opens, router violations, constraints, and any negative slack not listed in `signoff/pending` |
 | `make model` | runs the protocol models (outside CI; needs rumur) |
