@@ -8,7 +8,7 @@ mps,exceptions,8
 mps,hold_slack_ns,0.009549
 mps,max_delays_ns,0.85
 mps,period_ns,0.851
-mps,power_mw,168.066
+mps,power_mw,167.997
 mps,setup_slack_ns,0.021187
 mps,synth_cells,48415
 mps,timed_endpoints,64618
