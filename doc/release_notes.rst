@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``mps`` is commit ``9bbb5ac``. It changes the testbench, the Interface chapter, the
+start-state runs, the comparison of the views with sign-off and the documents, and neither the RTL,
+the constraints nor the layout scripts. Its layout, rebuilt from a clean checkout, is identical to
+that of release 1.0 (the same DEF SHA-256), and so are the results of release 1.0 under Results,
+measured again, except that power on the changed workload run is 168.0 mW. The run that releases
+it is recorded in the run record Release 1.1.
+
+Changes
+~~~~~~~
+
+- The Interface chapter says that the block takes an AtomicSwap's ID when it prepares the swap,
+  that the ID counts as outstanding while the swap waits inside behind one held on AW or W, and
+  what STOP, PAUSE, a core reset and the end of the window do to it. Its table of meeting
+  requests gives the outcome, or that the order is free, for every case in the design review's
+  list of where requests meet, and the bench has a case for each.
+- The Interface chapter gives the walker's rate at the ports as exact cycle counts from a
+  window's last AtomicSwap R beat, and the window run checks them. A walker that took one cycle
+  more on every walk passed the old check and fails the new one.
+- ``make start-states`` runs every bench test from all ones and from random start states, 32
+  runs in all, where it ran only the reset test.
+- The comparison of the views with sign-off reads each output arc at the pin's own capacitance
+  plus the load. The 85 ps by which the fabric's outputs read better in the SS view was an error
+  of that comparison, and every output now agrees with sign-off within 6 ps.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Hold at FF has its thinnest margin, 9.5 ps, on scan SI paths between neighbouring flops.
+  Register-file inputs keep at least 25.5 ps.
+- The register files have a typical Liberty view only. Every figure that rests on their timing
+  or power, the IR drop included, is an estimate, and so is every arc through them in the views.
+- The views' clock-to-output arcs carry no derating, while their input checks do. The chip should
+  derate the block's delay arcs by 5% as the Integration notes say. The views leave out the ports'
+  driving cell, so the inputs read 1 to 28 ps better than at sign-off.
+- The walk rate is checked exactly only on the last half of a window, which the pins show.
+- The eight bench tests without resets run from one random start state each, the reset tests
+  from three.
+- The GDS holds the register files as named references without layout.
+
 Release 1.0
 -----------
 
