@@ -4,11 +4,11 @@ Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hyperviso
 
 ![Routed layout of mps](runs/mps_routed.png)
 
-**Release 1.0** is commit `a7d5f81`. Its whole sign-off run (`make signoff` in a clean checkout) gives **SIGNOFF PASS** with both goals met and every project check passing, and the release run (`make handoff`, then `signoff run signoff/mps.toml --release`) gives **SIGNOFF PASS** with nothing open (`runs/release-1.0.rst`, release notes in `doc/release_notes.rst`, tag `v1.0`). `signoff/pending` is empty.
+**Release 1.1** is commit `9bbb5ac`. Its whole sign-off run (`make signoff` in a clean checkout) gives **SIGNOFF PASS** with both goals met and every project check passing, and the release run (`make handoff`, then `signoff run signoff/mps.toml --release`) gives **SIGNOFF PASS** with nothing open (`runs/release-1.1.rst`, release notes in `doc/release_notes.rst`). Its layout is identical to that of release 1.0 (commit `a7d5f81`, `runs/release-1.0.rst`), and the picture above is of that layout. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit `a7d5f81` (`signoff run signoff/mps.toml --record`, recorded in `runs/signoff.csv`) and from `make cell-report` and `make clock-report` on the same layout, the ECO stage's output. Later commits change only documents, records and the netlist that CI's own checks pick when the final views are not built.
+Figures come from the whole sign-off run of commit `9bbb5ac` (`signoff run signoff/mps.toml --record`, recorded in `runs/signoff.csv`) and from `make cell-report` and `make clock-report` on the same layout, the ECO stage's output. Later commits change only records and documents.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
