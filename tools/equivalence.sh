@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: [SYNTH_NETLIST=FILE] tools/equivalence.sh [NETLIST [WORK]]
+# usage: [SYNTH_NETLIST=FILE] [DESIGN=design.json] tools/equivalence.sh [NETLIST [WORK]]
 # The exit code is the first failing eqcheck's, or 124 on the outer time-out and 6 for a missing input.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -21,7 +21,8 @@ work=$(realpath -m "${2:-build/dv/equivalence}")
 rm -rf "$work"
 mkdir -p "$work"
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN:-design.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 libraries=()
 for vt in RVT LVT SLVT; do
@@ -89,7 +90,7 @@ run_job() {
 # hints: the stages of the flow's synthesis, or of a synthesis of our own with the flow's script
 stages=$build/synth/stages
 if [ ! -d "$stages" ]; then
-  own=$(realpath -m build/dv/synth)
+  own=$(realpath -m build/dv/synth-$(basename "$build"))
   stamp=$( { sha256sum $rtl constraints/* tools/synth.tcl; echo "SLOTS=${SLOTS:-}"; } | sha256sum)
   if [ ! -d "$own/stages" ] || [ "$(cat "$own/inputs.sha256" 2>/dev/null)" != "$stamp" ]; then
     rm -rf "$own"

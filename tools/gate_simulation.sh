@@ -1,5 +1,6 @@
 #!/bin/bash
-# usage: tools/gate_simulation.sh scan-shift|xcheck [NETLIST [WORK]], or scan-shift-selftest|xcheck-selftest
+# usage: [SCAN_REPORT=FILE] [DESIGN=design.json] tools/gate_simulation.sh scan-shift|xcheck [NETLIST [WORK]],
+#        or scan-shift-selftest|xcheck-selftest
 set -uo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD:-build/mps}
@@ -25,7 +26,8 @@ simulate() {
   {
     kit_models "$work"
     echo "+incdir+$work"
-    python3 -c 'import json; print("\n".join("macros/%s.sv" % name for name in json.load(open("design.json"))["macros"]))'
+    python3 -c 'import json, sys; print("\n".join("macros/%s.sv" % name for name in json.load(open(sys.argv[1]))["macros"]))' \
+      "${DESIGN:-design.json}"
     echo "$netlist"
     echo "$bench"
   } > "$work/files.f"
@@ -74,7 +76,7 @@ case "$check" in
     if [ -z "$netlist" ]; then
       netlist=$(tools/layout_netlist.sh) || { echo "FAIL scan-shift: no layout netlist under $build"; exit 1; }
     fi
-    report=$build/scan/scan.log
+    report=${SCAN_REPORT:-$build/scan/scan.log}
     ;;
   xcheck)
     netlist=${netlist:-$build/synth/mps.v}

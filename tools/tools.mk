@@ -2,6 +2,8 @@
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1
 
 # layout stages: script, log; four threads a run
-layout_stage = BUILD_DIR=$(BUILD) laypnr -threads 4 -no_splash -exit -log $(2) $(1) > /dev/null
+layout_stage = $(call layout_stage_in,$(BUILD),$(1),$(2))
+# the same for another build folder: folder, script, log
+layout_stage_in = BUILD_DIR=$(1) laypnr -threads 4 -no_splash -exit -log $(3) $(2) > /dev/null
 
 tool_versions = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
