@@ -155,6 +155,9 @@ Offset  Name              Access Reset    Fields
 0x064   READ_ERRORS       RO     0        page reads with an error on any beat
 ======= ================= ====== ======== ============================================================
 
+ECO 1 adds fields to ID, STATUS, EVENTS and IRQ_ENABLE, as section ECO 1
+below gives.
+
 Counters are 32 bits and wrap. PAGES_SENT counts a page once its buffer is
 freed, which the core sees a few cycles after its last beat. Pages discarded
 after a stream reset are not counted.
@@ -428,3 +431,156 @@ whose bit is the only one set, in the last word
 The walk itself, from taking the half to handing it back, thus takes n + 5
 cycles, one inside the bound that the Specification gives under Harvester and
 segment buffer.
+
+ECO 1: idle status and drained event
+------------------------------------
+
+This section belongs to ECO 1 and describes the block as that ECO builds it.
+The released design (version 0x01) has none of it. ECO 1 adds one status bit
+and one event, so that software knows when the last page of a pass has left
+the block before it starts the stop-and-copy phase and compares PAGES_SENT
+with its own count.
+
+Registers
+~~~~~~~~~
+
+Every other field keeps its meaning, reset value and access.
+
+======= =========== ====== ===== ===================================================================
+Offset  Register    Access Reset Field
+======= =========== ====== ===== ===================================================================
+0x000   ID          RO           [15:8] version 0x02
+0x008   STATUS      RO     1     [2] IDLE
+0x00C   EVENTS      W1C    0     [5] DRAINED
+0x010   IRQ_ENABLE  RW     0     [5] enables DRAINED onto csr_irq
+======= =========== ====== ===== ===================================================================
+
+STATUS is held by the core. Its reset values are those after core_rst_n and
+at power-up, cfg_rst_n does not change it, and a read always returns the
+core's value.
+
+IDLE is 1 when all of the following hold at one core_clk edge:
+
+* no pass is active (PASS_ACTIVE is 0) and no start is pending (START_PENDING is 0);
+* the walker holds no bitmap word, and the descriptor queue and the issue
+  pipeline are empty;
+* every slot is free, so no page waits for its read or is being read;
+* no page read is outstanding on the host fabric, from the cycle in which
+  hfi_arvalid rises to the last beat of its burst;
+* every page buffer is free. A buffer is taken by a read's hfi_ar handshake and
+  freed once the last beat of its page has been taken on the stream. While
+  staging is closed after a stream or core reset, its buffers count as free,
+  because their pages are being discarded.
+
+A page is in the block from the cycle in which its descriptor is written to
+the descriptor queue until its last beat is taken or it is discarded. A
+requeued copy keeps its slot busy, so a page that is redirtied while it is
+read holds IDLE at 0 until its requeued copy has been sent.
+
+DRAINED is set when IDLE rises, outside a core reset, and a descriptor has
+been written since IDLE was last 1. A pass that writes no descriptor, such as
+a window of zero words or one without a set bit, makes IDLE fall and rise
+without setting DRAINED. A word that lands as all ones after a fabric error
+writes 64 descriptors, and its pass sets DRAINED. DRAINED is cleared by
+writing 1 to it and follows the rules of every other event.
+
+PAGES_SENT counts pages sent with strm_error too. Between two reads of STATUS
+that return IDLE = 1, with no core or stream reset between them, PAGES_SENT
+grows by exactly as much as DESCRIPTORS - DUPLICATE_HITS + REQUEUES.
+
+Timing
+~~~~~~
+
+A read of STATUS returns IDLE as the core holds it at the cfg_clk edge at
+which csr_rvalid rises, which is the edge after the one that takes csr_arvalid.
+
+When the last page's last beat is the last event in the block, the pass
+having ended and every slot being free before it, IDLE rises within six
+core_clk cycles of the net_clk edge that takes that beat. The release of its
+page buffer crosses to core_clk through a two-flop synchronizer, and the sixth
+cycle allows for a synchronizer that resolves late. At the pins, with the
+clocks of the Clocks section:
+
+* a read of STATUS whose csr_rvalid rises 5.2 ns or more after the net_clk edge
+  that takes the last beat returns IDLE = 1;
+* with DRAINED enabled and no other event set, csr_irq is high within 10.3 ns
+  of that edge.
+
+When the end of the pass is the last event, IDLE rises one core_clk cycle
+after PASS_ACTIVE falls. When the last discarded read after a stream reset is
+the last event, IDLE rises within four core_clk cycles of the edge that takes
+the burst's last beat on the host fabric.
+
+DRAINED is set in EVENTS at most two cfg_clk cycles after the core_clk edge at
+which IDLE rises, and csr_irq follows one cfg_clk cycle later. A read of STATUS
+can therefore return IDLE = 1 up to two cfg_clk cycles before EVENTS shows
+DRAINED. PAGES_SENT has counted the last page at the edge at which IDLE rises.
+Software clears DRAINED before it writes START, and after seeing DRAINED
+confirms IDLE = 1 before it reads PAGES_SENT.
+
+Resets
+~~~~~~
+
+A reset of an idle block, each of the four alone or all together, sets no
+event beyond those that the Resets section gives, and IDLE stays 1 through it.
+A core reset cancels a pending start, as it clears the pass, and a START
+written while the core reset is in effect is not acted on.
+
+============ =================================================================================
+Reset        Effect on IDLE and DRAINED while IDLE is 0
+============ =================================================================================
+core_rst_n   IDLE is 1 from the first core_clk edge at which the reset is in effect, because
+             the core is cleared, and the fabric interface is reset with it as the
+             integration notes require. IDLE = 1 then covers the core only, since the stream
+             side can still offer the ending beat of a page that it had begun. A rise of IDLE
+             caused by a core reset, alone or with other resets, never sets DRAINED.
+             CORE_RESET_SEEN is set instead. Where IDLE rose by draining in the last three
+             cfg_clk cycles before the core reset took effect, the order is free: DRAINED is
+             set or not.
+cfg_rst_n    IDLE is not affected. DRAINED is cleared with the other events. A rise of IDLE
+             by draining while the register reset is in effect sets DRAINED once the reset has
+             ended. A rise that EVENTS has already shown when the reset takes effect is
+             cleared by it, so after a register reset software reads IDLE rather than wait
+             for DRAINED.
+iommu_rst_n  IDLE and DRAINED are not affected.
+net_rst_n    The pages in staging are discarded and staging counts as free. The core's view
+             of staging closes before the cleared release pointer can reach it, and reopens
+             only once both pointers are equal again. The pass stops as with STOP. IDLE
+             rises once the pass has ended, the page reads that were outstanding have ended
+             and every slot is free, and DRAINED is set then, besides STREAM_LOST from the
+             reset. Slots still waiting, and redirtied slots that complete during the reset,
+             are read once staging has reopened, and IDLE waits until those pages have been
+             sent. A page whose last beat is taken in the two net_clk cycles before the reset
+             takes effect may or may not count in PAGES_SENT (order free).
+============ =================================================================================
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+============================================ =================================================================
+Case                                         Outcome
+============================================ =================================================================
+clearing write to DRAINED and its cause,     The cause wins, and DRAINED stays set.
+one cycle
+START and the rise of IDLE                   Order free. If START_PENDING rises first, IDLE stays 0 and
+                                             DRAINED is set when the next pass has drained, for the pages of
+                                             both passes. If IDLE rises first, it is 1 in the core for at
+                                             least one core_clk cycle, which a read of STATUS can miss,
+                                             DRAINED is set for the earlier pass, and IDLE falls again when
+                                             START_PENDING rises.
+START while pages of the pass are in the     The new pass starts as Pass control gives, while the pages of the
+block                                        earlier pass still drain. IDLE stays 0 and DRAINED is set once
+                                             the pages of both passes have left.
+mark on a page whose slot has completed, as  The mark counts in MARKS and changes nothing else. IDLE rises and
+IDLE rises                                   DRAINED is set. The page's bitmap bit, set by the same write,
+                                             sends the page in a later pass.
+mark and completion on the last busy slot,   As for any slot: a slot not on its requeued copy is read again,
+one cycle                                    and IDLE stays 0 until that copy has been sent. A slot on its
+                                             requeued copy completes and is freed.
+STOP while pages are in the block            STOP ends the pass as Pass control gives. With PAUSE = 1 and a
+                                             landed word holding a set bit, the pass ends only once PAUSE
+                                             returns to 0. IDLE rises once the pages of every landed word have
+                                             left, including words whose AtomicSwaps were outstanding at STOP.
+PAUSE while pages are in the block           PAUSE after PASS_DONE has no effect on draining. PAUSE during a
+                                             pass keeps PASS_ACTIVE at 1, so IDLE stays 0.
+============================================ =================================================================
