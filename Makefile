@@ -38,6 +38,8 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# the ECO's folder takes its layout from the ECO stage, and only the later rules below
+ifneq ($(BUILD),build/mps_eco1)
 $(BUILD)/synth/inputs.sha256: $(RTL) $(CONSTRAINTS) tools/synth.tcl FORCE
 	$(call content_stamp,SLOTS=$(SLOTS))
 
@@ -91,6 +93,7 @@ $(BUILD)/eco/mps.odb: $(BUILD)/eco/inputs.sha256
 	$(call layout_stage,flow/eco.tcl,$(@D)/eco.log)
 
 $(BUILD)/eco/mps.def $(BUILD)/eco/mps.spef $(BUILD)/eco/drc.rpt: $(BUILD)/eco/mps.odb
+endif
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef flow/config.tcl flow/final.tcl flow/view.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
@@ -161,6 +164,8 @@ check-route-selftest: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef
 	  grep -q "^FAIL $$item" $(BUILD)/selftest/route_check.log || { echo "not refused: $$item"; exit 1; }; done
 	@grep -q '^PASS slack output_setup/func/SS .*waived' $(BUILD)/selftest/route_check.log || { echo "not waived: output_setup/func/SS"; exit 1; }
 
+SCHEDULE_TABLE ?= doc/skew_schedule.rst
+
 # own measures of the routed layout: clock insertion, skew and schedule at each corner; utilization, threshold mix, hold buffers
 # The two corners are judged together and written as the schedule table of the specification, which is committed.
 clock-report: $(BUILD)/eco/mps.def $(BUILD)/eco/mps.spef
@@ -168,7 +173,7 @@ clock-report: $(BUILD)/eco/mps.def $(BUILD)/eco/mps.spef
 	  CHECK_DEF=$(BUILD)/eco/mps.def CHECK_SPEF=$(BUILD)/eco/mps.spef CHECK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
 	    > $(BUILD)/eco/clocks_$$corner.rpt || status=1; \
 	done; \
-	CHECK_REPORT="$(BUILD)/eco/clocks_slow.rpt $(BUILD)/eco/clocks_fast.rpt" CHECK_TABLE=doc/skew_schedule.rst \
+	CHECK_REPORT="$(BUILD)/eco/clocks_slow.rpt $(BUILD)/eco/clocks_fast.rpt" CHECK_TABLE=$(SCHEDULE_TABLE) \
 	  $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/eco/clocks.rpt || status=1; \
 	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/eco/clocks.rpt; exit $$status
 
@@ -215,3 +220,4 @@ signoff: all
 	$(MAKE) cell-report clock-report scan-shift xcheck equivalence check-floorplan check-route start-states || status=1; \
 	exit $$status
 include handoff.mk
+include eco1.mk

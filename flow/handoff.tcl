@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/domains.tcl
+source flow/chains.tcl
 set_thread_count $thread_count
 file mkdir $handoff_dir
 
@@ -28,30 +29,6 @@ read_sdc -mode shift $shift_sdc
 set_mode func
 foreach mode {func shift} {
   write_sdc -mode $mode -map_hpins $handoff_dir/mps_$mode.sdc
-}
-
-# scan chains as stitched, through the buffers and inverters that hold repair put on them
-proc chain_loads {net} {
-  set found {}
-  set pending [list [list $net 0]]
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net inverted
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst $inverted]
-      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} { lappend pending [list $output [expr {$inverted ^ ($kind eq "INV")}]] }
-      }
-    }
-  }
-  return $found
 }
 
 source $scan_chain_table
