@@ -4,6 +4,7 @@ ECO1 := build/mps_eco1
 BASE := build/mps
 ECO1_RTL := $(RTL:rtl/%=$(ECO1)/rtl/%)
 ECO1_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*.svh) eco/rtl.patch eco/tb.patch design.json
+ECO1_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*.lib.gz)))
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1)/design.json
 
 .PHONY: eco1 eco1-bench-unpatched eco1-final eco1-handoff eco1-handoff-check eco1-checks eco1-signoff-function eco1-equivalence-unpatched
@@ -37,8 +38,8 @@ $(ECO1)/eco/inputs.sha256: $(BASE)/eco/mps.odb $(BASE)/eco/mps.spef $(BASE)/synt
 	$(call content_stamp)
 
 $(ECO1)/eco/mps.odb: $(ECO1)/eco/inputs.sha256
-	python3 scripts/eco_cones.py $(BASE)/synth/mps.v $(ECO1)/synth/mps.v $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
-	  --edits $(@D)/cones.tcl --report $(@D)/cones.rpt
+	python3 scripts/eco_cones.py $(BASE)/synth/mps.v $(ECO1)/synth/mps.v --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+	  --liberty $(ECO1_LIBERTY) --edits $(@D)/cones.tcl --report $(@D)/cones.rpt
 	ECO_BASE=$(BASE) $(call layout_stage_in,$(ECO1),flow/eco1.tcl,$(@D)/eco1.log)
 
 $(ECO1)/eco/mps.def $(ECO1)/eco/mps.spef $(ECO1)/eco/drc.rpt $(ECO1)/eco/chains.rpt: $(ECO1)/eco/mps.odb

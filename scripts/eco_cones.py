@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Fan-in cones of the registers that a functional change touches, from two synthesized netlists.
 
-  eco_cones.py BASE.v PATCHED.v LEF.. --edits EDITS.tcl --report REPORT.txt
+  eco_cones.py BASE.v PATCHED.v --lef LEF.. --liberty LIB.. --edits EDITS.tcl --report REPORT.txt
 
-Registers keep their names through synthesis, so a register of the patched netlist is changed when the
-structure of its data cone differs from that of the register of the same name in the base netlist, and new
-when the base has no such register. The cones of both kinds, down to registers, ports, macros and ties, are
-written as Tcl lists that the ECO stage builds into the routed database.
+Registers keep their names through synthesis, but a small change moves the structure of logic far from it, so
+cones are compared by value: both netlists are simulated on the same random words at their registers, ports
+and macro outputs, at several densities of ones. A register is changed when its data input differs in any
+word, and new when the base has no such register. The cones of both kinds, down to registers, ports, macros
+and ties, are written as Tcl lists that the ECO stage builds into the routed database. A change that these
+words miss is left to the equivalence check of the ECO netlist, which must fail on it.
 """
+import gzip
 import argparse
-import hashlib
+import random
 import re
 import sys
 
@@ -65,7 +68,8 @@ class Netlist:
         self.cells = {}
         self.driver = {}
         self.loads = {}
-        pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+        self.directions = directions
+        pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
         for master, name, connections in pattern.findall(body):
             if master in ("input", "output", "wire"):
                 continue
@@ -73,22 +77,30 @@ class Netlist:
                 sys.exit(f"{path}: no LEF view of {master}")
             name = unescape(name)
             pins = {}
-            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", connections):
-                net = unescape(net.strip())
-                if net == "":
-                    continue
-                pins[pin] = net
-                direction = directions[master].get(pin)
-                if direction is None:
-                    sys.exit(f"{path}: {master} has no pin {pin}")
-                if direction == "OUTPUT":
-                    if net in self.driver:
-                        sys.exit(f"{path}: net {net} has two drivers")
-                    self.driver[net] = (name, pin)
+            for bus, text in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)", connections):
+                text = text.strip()
+                if text.startswith("{"):
+                    bits = [unescape(part.strip()) for part in text[1:-1].split(",")]
+                    wires = [(f"{bus}[{len(bits) - 1 - index}]", bit) for index, bit in enumerate(bits)]
                 else:
-                    self.loads.setdefault(net, []).append((name, pin))
+                    wires = [(bus, unescape(text))]
+                for pin, net in wires:
+                    self.connect(path, master, name, pins, pin, net)
             self.cells[name] = (master, pins)
-        self.directions = directions
+
+    def connect(self, path, master, name, pins, pin, net):
+        if net == "":
+            return
+        pins[pin] = net
+        direction = self.directions[master].get(pin)
+        if direction is None:
+            sys.exit(f"{path}: {master} has no pin {pin}")
+        if direction == "OUTPUT":
+            if net in self.driver:
+                sys.exit(f"{path}: net {net} has two drivers")
+            self.driver[net] = (name, pin)
+        else:
+            self.loads.setdefault(net, []).append((name, pin))
 
     def is_register(self, name):
         master, pins = self.cells[name]
@@ -125,38 +137,88 @@ class Netlist:
         return ("clock_gate", name, pin)
 
 
-class Signatures:
-    """Structural hash of each net's cone, with registers, ports and macros by name."""
+def read_functions(liberty_paths):
+    """Output functions of the combinational cells, as Python expressions over their input pins."""
+    functions = {}
+    for path in liberty_paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as liberty:
+            text = liberty.read()
+        for cell in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text):
+            body_start = cell.end()
+            following = re.search(r"\bcell\s*\(", text[body_start:])
+            body = text[body_start:body_start + following.start()] if following else text[body_start:]
+            pins = {}
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+                after = body[pin.end():pin.end() + 400]
+                function = re.search(r'function\s*:\s*"([^"]*)"', after)
+                direction = re.search(r"direction\s*:\s*(\w+)", after)
+                if function and direction and direction.group(1) == "output":
+                    expression = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    pins[pin.group(1)] = expression
+            if pins:
+                functions[cell.group(1)] = pins
+    return functions
 
-    def __init__(self, netlist):
+
+class Simulation:
+    """Every net's value on the same random words, keyed by what drives it at the cone's ends."""
+
+    def __init__(self, netlist, functions, words, densities):
         self.netlist = netlist
-        self.memo = {}
+        self.width = words * len(densities)
+        self.mask = (1 << self.width) - 1
+        self.densities = densities
+        self.words = words
+        self.values = {}
+        self.functions = functions
+        self.compiled = {}
+
+    def random(self, key):
+        # a word of ones at density 1/2, 1/8, 7/8, 1/32 or 31/32: the AND or OR of one to five fair words
+        generator = random.Random(repr(key))
+        value = 0
+        for terms, dense in self.densities:
+            part = generator.getrandbits(self.words)
+            for _ in range(terms - 1):
+                other = generator.getrandbits(self.words)
+                part = part | other if dense else part & other
+            value = (value << self.words) | part
+        return value
 
     def of(self, net):
-        if net in self.memo:
-            return self.memo[net]
+        if net in self.values:
+            return self.values[net]
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in self.memo:
+            if current in self.values:
                 stack.pop()
                 continue
             leaf = self.netlist.leaf(current)
             if leaf is not None:
-                self.memo[current] = hashlib.sha1(repr(leaf).encode()).hexdigest()
+                if leaf[0] == "const":
+                    self.values[current] = self.mask if leaf[1] == "1" else 0
+                else:
+                    self.values[current] = self.random(leaf)
                 stack.pop()
                 continue
             name, pin = self.netlist.driver[current]
             inputs = self.netlist.inputs_of(name)
-            missing = [child for child in inputs.values() if child not in self.memo]
+            missing = [child for child in inputs.values() if child not in self.values]
             if missing:
                 stack.extend(missing)
                 continue
             master = self.netlist.cells[name][0]
-            text = master + "." + pin + "(" + ",".join(f"{p}={self.memo[n]}" for p, n in sorted(inputs.items())) + ")"
-            self.memo[current] = hashlib.sha1(text.encode()).hexdigest()
+            if master not in self.functions or pin not in self.functions[master]:
+                sys.exit(f"no function for {master} pin {pin}")
+            key = (master, pin)
+            if key not in self.compiled:
+                self.compiled[key] = compile(self.functions[master][pin], master, "eval")
+            scope = {input_pin: self.values[child] for input_pin, child in inputs.items()}
+            self.values[current] = eval(self.compiled[key], {}, scope) & self.mask
             stack.pop()
-        return self.memo[net]
+        return self.values[net]
 
 
 def endpoints(netlist):
@@ -172,8 +234,15 @@ def endpoints(netlist):
     return points
 
 
+def through_buffers(netlist, net):
+    """The net behind any buffers: the copy leaves buffering to the repair in the layout."""
+    while netlist.leaf(net) is None and netlist.cells[netlist.driver[net][0]][0].startswith("BUF"):
+        net = netlist.inputs_of(netlist.driver[net][0])["A"]
+    return net
+
+
 def cone_gates(netlist, net, gates):
-    stack = [net]
+    stack = [through_buffers(netlist, net)]
     while stack:
         current = stack.pop()
         if netlist.leaf(current) is not None:
@@ -182,7 +251,20 @@ def cone_gates(netlist, net, gates):
         if name in gates:
             continue
         gates.add(name)
-        stack.extend(netlist.inputs_of(name).values())
+        stack.extend(through_buffers(netlist, child) for child in netlist.inputs_of(name).values())
+
+
+def next_state(netlist, values, name):
+    """A register's next state: its data where its clock gates pass the edge, else its own value."""
+    pins = netlist.cells[name][1]
+    enable = values.mask
+    clock = pins["CLK"]
+    while clock in netlist.driver and netlist.cells[netlist.driver[clock][0]][0].startswith(CLOCK_GATE_PREFIX):
+        gate = netlist.cells[netlist.driver[clock][0]][1]
+        enable &= values.of(gate["ENA"]) | values.of(gate["SE"])
+        clock = gate["CLK"]
+    held = ~values.of(pins["QN"]) & values.mask if "QN" in pins else values.of(pins["Q"])
+    return (enable & values.of(pins["D"])) | (~enable & held & values.mask)
 
 
 def kind(netlist, net):
@@ -206,16 +288,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base")
     parser.add_argument("patched")
-    parser.add_argument("lefs", nargs="+")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--words", type=int, default=2048)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    directions = read_directions(arguments.lefs)
+    directions = read_directions(arguments.lef)
+    functions = read_functions(arguments.liberty)
     base = Netlist(arguments.base, directions)
     patched = Netlist(arguments.patched, directions)
-    base_signatures = Signatures(base)
-    patched_signatures = Signatures(patched)
+    densities = ((1, False), (3, False), (3, True), (5, False), (5, True))
+    base_values = Simulation(base, functions, arguments.words, densities)
+    patched_values = Simulation(patched, functions, arguments.words, densities)
 
     base_points = endpoints(base)
     patched_points = endpoints(patched)
@@ -231,7 +317,10 @@ def main():
                 continue
             refused.append(f"{name}/{pin} is new and not on a new register")
             continue
-        if base_signatures.of(base_points[point]) == patched_signatures.of(net):
+        if pin == "D" and name in patched.cells and patched.is_register(name):
+            if next_state(base, base_values, name) == next_state(patched, patched_values, name):
+                continue
+        elif base_values.of(base_points[point]) == patched_values.of(net):
             continue
         if name in patched.cells and patched.is_register(name) and pin == "D":
             changed.append(name)
@@ -257,7 +346,7 @@ def main():
             continue
         old = matched.pop()
         for pin in ("ENA", "CLK"):
-            if base_signatures.of(base.cells[old][1][pin]) != patched_signatures.of(patched.cells[gate][1][pin]):
+            if base_values.of(base.cells[old][1][pin]) != patched_values.of(patched.cells[gate][1][pin]):
                 refused.append(f"clock gate {gate} ({old} in the base) has another {pin}")
 
     with open(arguments.report, "w") as report:
@@ -280,6 +369,7 @@ def main():
     cone_nets = {}
 
     def reference(net):
+        net = through_buffers(patched, net)
         leaf = patched.leaf(net)
         if leaf is None:
             if net not in cone_nets:
@@ -303,10 +393,7 @@ def main():
         master, pins = patched.cells[name]
         connections = []
         for pin, net in sorted(pins.items()):
-            if directions[master][pin] == "OUTPUT":
-                connections += [pin, reference(net)]
-            else:
-                connections += [pin, reference(net)]
+            connections += [pin, reference(net)]
         cells.append(f"  {{{gate_names[name]} {master} {tcl_word(name)} {{{tcl_list(connections)}}}}}")
     registers = [f"  {{{tcl_word(name)} {reference(patched.cells[name][1]['D'])}}}" for name in changed]
     created = []
@@ -324,7 +411,31 @@ def main():
     lines.append("set changed_registers {\n" + "\n".join(registers) + "\n}")
     lines.append("set new_registers {\n" + "\n".join(created) + "\n}")
     open(arguments.edits, "w").write("\n".join(lines) + "\n")
+    # what the change should cost: the cells above, the base gates that only the changed registers read, and the nets
+    # that the edits touch
+    removable = set()
+    for name in changed:
+        cone_gates(base, base.cells[name][1]["D"], removable)
+    base_cones = len(removable)
+    ends = {(name, "D") for name in changed}
+    while True:
+        outputs = {cell: [net for pin, net in base.cells[cell][1].items() if directions[base.cells[cell][0]][pin] == "OUTPUT"]
+                   for cell in removable}
+        shared = {cell for cell, nets in outputs.items()
+                  if any(net in base.outputs or any(load not in removable and load not in ends for load in base.loads.get(net, []))
+                         for net in nets)}
+        if not shared:
+            break
+        removable -= shared
+    leaf_nets = set()
+    for name in gates:
+        for net in patched.inputs_of(name).values():
+            if patched.leaf(through_buffers(patched, net)) is not None:
+                leaf_nets.add(through_buffers(patched, net))
+    touched = len(cone_nets) + len(leaf_nets) + len(changed) + 3 * len(new)
     with open(arguments.report, "a") as report:
+        report.write(f"estimate cells added {len(gates) + len(new)}, base cone gates {base_cones}, "
+                     f"of them read only by changed registers {len(removable)}, nets touched {touched}\n")
         masters = {}
         for name in gates:
             masters[patched.cells[name][0]] = masters.get(patched.cells[name][0], 0) + 1
