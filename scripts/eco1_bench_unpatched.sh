@@ -1,7 +1,5 @@
 #!/bin/bash
-# The patched bench on the released RTL, where every case of ECO 1 must fail:
-#   make build/mps_eco1/unpatched.json && DESIGN=build/mps_eco1/unpatched.json scripts/eco1_bench_unpatched.sh
-# +keep_going lets each run go on past its failures, so that every case prints its verdict.
+# every case of ECO 1 must fail on the released RTL: DESIGN=build/mps_eco1/unpatched.json scripts/eco1_bench_unpatched.sh
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export DESIGN=${DESIGN:?DESIGN must name the patched bench with the released RTL}
@@ -16,6 +14,7 @@ cases="marks:counting_marks marks:redirtied_holds_idle marks:mark_meets_completi
   reset_net:net_reset_draining reset_net:net_reset_idle_pointers reset_net:discarded_read_idle
   reset_cfg_iommu:cfg_reset_draining reset_cfg_iommu:iommu_reset_draining reset_all:idle_resets"
 
+# each run goes on past its failures, so that every case prints its verdict
 for test in $tests; do
   BENCH_OUT=$out/$test tools/run_bench.sh "$test" +keep_going +watchdog_us=3000 > /dev/null 2>&1
 done
