@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: [SYNTH_NETLIST=FILE] [DESIGN=design.json] tools/equivalence.sh [NETLIST [WORK]]
+# usage: [SYNTH_NETLIST=FILE] [DESIGN=design.json] [CLOCK_GATES=as_enables] tools/equivalence.sh [NETLIST [WORK]]
 # The exit code is the first failing eqcheck's, or 124 on the outer time-out and 6 for a missing input.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -142,11 +142,10 @@ if [ "$(realpath "$netlist")" != "$(realpath "$synthesized")" ]; then
   without_scan_out "$synthesized" "$work/layout/in/synth.v" 2> "$work/layout/prepare.log" \
     && without_scan_out "$netlist" "$work/layout/in/layout.v" 2>> "$work/layout/prepare.log" \
     || { echo "FAIL equivalence: $netlist has no scan_out port"; exit 6; }
-  (cd "$work/layout" && write_job "'in/synth.v'" "'in/layout.v'") <<'EOF'
-registers: paired
-cloned_gates: allow
-golden_x: free
-EOF
+  # An ECO's netlist keeps the base's data cones of registers behind clock gates, where the patched synthesis
+  # may differ while the gate is closed, so its comparison takes each library clock gate as the enable it is.
+  (cd "$work/layout" && { printf 'registers: paired\ncloned_gates: allow\ngolden_x: free\n'; \
+    if [ -n "${CLOCK_GATES:-}" ]; then echo "clock_gates: $CLOCK_GATES"; fi; } | write_job "'in/synth.v'" "'in/layout.v'")
   run_job layout
   layout_status=$?
   [ $status -eq 0 ] && status=$layout_status
