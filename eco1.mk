@@ -7,15 +7,17 @@ ECO1_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*.svh) eco/rtl.patch eco/tb.patch
 ECO1_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*.lib.gz)))
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1)/design.json
 
-.PHONY: eco1 eco1-bench-unpatched eco1-final eco1-handoff eco1-handoff-check eco1-checks eco1-signoff-function eco1-equivalence-unpatched
+.PHONY: eco1 eco1-route eco1-equivalence eco1-bench-unpatched eco1-final eco1-handoff eco1-handoff-check eco1-checks eco1-signoff-function eco1-equivalence-unpatched
 
-$(ECO1)/sources.sha256: $(ECO1_SOURCES) FORCE
+# The copy's stamp lies beside the patched sources, so that the clock report can trace the layout to a commit.
+$(ECO1)/rtl/inputs.sha256: $(ECO1_SOURCES) FORCE
 	$(call content_stamp)
 
 # the copy, patched, and its design description with the copy's paths
-$(ECO1)/design.json: $(ECO1)/sources.sha256
-	rm -rf $(ECO1)/rtl $(ECO1)/tb
-	cp -r rtl tb $(ECO1)/
+$(ECO1)/design.json: $(ECO1)/rtl/inputs.sha256
+	rm -rf $(ECO1)/tb $(ECO1)/rtl/*.sv
+	cp rtl/*.sv $(ECO1)/rtl/
+	cp -r tb $(ECO1)/
 	patch -s -p1 -d $(ECO1) < eco/rtl.patch
 	patch -s -p1 -d $(ECO1) < eco/tb.patch
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
@@ -39,10 +41,10 @@ $(ECO1)/eco/inputs.sha256: $(BASE)/eco/mps.odb $(BASE)/eco/mps.spef $(BASE)/synt
 
 $(ECO1)/eco/mps.odb: $(ECO1)/eco/inputs.sha256
 	python3 scripts/eco_cones.py $(BASE)/synth/mps.v $(ECO1)/synth/mps.v --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
-	  --liberty $(ECO1_LIBERTY) --edits $(@D)/cones.tcl --report $(@D)/cones.rpt
+	  --liberty $(ECO1_LIBERTY) --edits $(@D)/cones.tcl --report $(@D)/cones.rpt --rename $(@D)/clock_gates.txt
 	ECO_BASE=$(BASE) $(call layout_stage_in,$(ECO1),flow/eco1.tcl,$(@D)/eco1.log)
 
-$(ECO1)/eco/mps.def $(ECO1)/eco/mps.spef $(ECO1)/eco/drc.rpt $(ECO1)/eco/chains.rpt: $(ECO1)/eco/mps.odb
+$(ECO1)/eco/mps.def $(ECO1)/eco/mps.spef $(ECO1)/eco/drc.rpt $(ECO1)/eco/chains.rpt $(ECO1)/eco/unfilled.def: $(ECO1)/eco/mps.odb
 
 eco1: $(ECO1)/eco/mps.odb
 
@@ -56,26 +58,33 @@ eco1-handoff: eco1-final
 eco1-handoff-check: eco1-handoff
 	$(ECO1_MAKE) handoff-check
 
+# the route gate and equivalence need only the ECO stage, and serve CI too
+eco1-route: eco1
+	$(ECO1_MAKE) check-route
+
+eco1-equivalence: eco1
+	@BUILD=$(ECO1) DESIGN=$(ECO1)/design.json SYNTH_NETLIST=$(ECO1)/synth/mps.v CLOCK_GATES=as_enables \
+	  tools/equivalence.sh "" build/dv/equivalence-eco1
+
 eco1-checks: eco1-final
 	@status=0; \
-	$(ECO1_MAKE) SCHEDULE_TABLE=$(ECO1)/skew_schedule.rst cell-report clock-report check-route || status=1; \
+	$(ECO1_MAKE) SCHEDULE_TABLE=$(ECO1)/skew_schedule.rst cell-report clock-report || status=1; \
+	$(MAKE) --no-print-directory eco1-route eco1-equivalence eco1-equivalence-unpatched || status=1; \
 	SCAN_REPORT=$(ECO1)/eco/chains.rpt $(ECO1_MAKE) scan-shift || status=1; \
 	BUILD=$(ECO1) DESIGN=$(ECO1)/design.json tools/gate_simulation.sh xcheck $(ECO1)/final/mps.v build/dv/xcheck-eco1 || status=1; \
-	BUILD=$(ECO1) DESIGN=$(ECO1)/design.json SYNTH_NETLIST=$(ECO1)/synth/mps.v tools/equivalence.sh $(ECO1)/final/mps.v \
-	  build/dv/equivalence-eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-equivalence-unpatched || status=1; \
-	CHECK_DEF=$(ECO1)/eco/mps.def CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl > $(ECO1)/eco/floorplan.log || status=1; \
+	CHECK_DEF=$(ECO1)/eco/unfilled.def CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl > $(ECO1)/eco/floorplan.log || status=1; \
 	grep -h -e '^PASS' -e '^FAIL' $(ECO1)/eco/floorplan.log; \
 	exit $$status
 
-# the ECO netlist must differ from the released RTL
-eco1-equivalence-unpatched: eco1-final
+# The ECO netlist must fail against the released RTL: its new flops have no partner there, or a point differs.
+eco1-equivalence-unpatched: eco1
 	@mkdir -p build/dv
-	@BUILD=$(ECO1) SYNTH_NETLIST=$(BASE)/synth/mps.v tools/equivalence.sh $(ECO1)/final/mps.v build/dv/equivalence-eco1-unpatched \
+	@BUILD=$(ECO1) SYNTH_NETLIST=$(BASE)/synth/mps.v CLOCK_GATES=as_enables tools/equivalence.sh "" build/dv/equivalence-eco1-unpatched \
 	  > build/dv/equivalence-eco1-unpatched.log; \
 	status=$$?; \
-	if [ $$status -eq 1 ]; then echo "PASS eco1-equivalence-unpatched: disproved against the released RTL, $$(tail -1 build/dv/equivalence-eco1-unpatched.log)"; \
-	else echo "FAIL eco1-equivalence-unpatched: exit $$status, where a disproof was due; $$(tail -1 build/dv/equivalence-eco1-unpatched.log)"; exit 1; fi
+	if [ $$status -ne 0 ] && grep -q -e 'without partner.*u_csr\.idle' -e 'points that differ' build/dv/equivalence-eco1-unpatched/layout/eqcheck.out; then \
+	  echo "PASS eco1-equivalence-unpatched: refused against the released RTL (exit $$status): $$(grep -o -m1 'registers without partner (none found): [^,]*, [^,]*' build/dv/equivalence-eco1-unpatched/layout/eqcheck.out)"; \
+	else echo "FAIL eco1-equivalence-unpatched: exit $$status without a new flop or a difference named; see build/dv/equivalence-eco1-unpatched.log"; exit 1; fi
 
 eco1-signoff-function: $(ECO1)/design.json
 	signoff run signoff/mps_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco1-function

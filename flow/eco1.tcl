@@ -372,6 +372,7 @@ for {set call 1} {$call < 3 && [violations $eco_dir/drc.rpt] > 0} {incr call} {
   detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
 }
 puts "router violations [violations $eco_dir/drc.rpt]"
+write_def $eco_dir/unfilled.def
 filler_placement $filler_cells
 global_connect
 check_placement

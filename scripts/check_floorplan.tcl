@@ -57,12 +57,9 @@ foreach inst $macros {
 }
 report macro_orientation [expr {[llength $macros] == 19 && ![llength $wrong]}] "[llength $macros] macros [join $wrong {, }]"
 
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  expr {$net eq "NULL" ? "" : [$net getName]}
-}
+# staging macros by name: once the trees are built, every macro clock pin has a net of its own
 set staging [lsort -real -index 0 [lmap inst $macros {
-  if {[pin_net $inst rclk] eq [pin_net $inst wclk]} continue
+  if {![string match u_staging.* [$inst getName]]} continue
   list [lindex [box_um [$inst getBBox]] 0] $inst
 }]]
 set pairs {}

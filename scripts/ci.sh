@@ -19,6 +19,10 @@ steps=(
   "scan-shift-selftest:make scan-shift-selftest"
   "xcheck-selftest:make xcheck-selftest"
   "report-selftest:make report-selftest"
+  "eco1-function:make eco1-signoff-function"
+  "eco1-flow:make eco1"
+  "eco1-route:make eco1-route"
+  "eco1-equivalence:make eco1-equivalence"
 )
 
 passed=0

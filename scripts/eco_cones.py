@@ -293,6 +293,7 @@ def main():
     parser.add_argument("--words", type=int, default=2048)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--rename", help="writes each base clock gate's name in the patched netlist, for equivalence")
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -340,15 +341,22 @@ def main():
         base_leaf = base.leaf(base.cells[name][1]["CLK"])
         if patched_leaf and base_leaf and patched_leaf[0] == "clock_gate" and base_leaf[0] == "clock_gate":
             clock_gates.setdefault(patched_leaf[1], set()).add(base_leaf[1])
+    renamed = {}
     for gate, matched in sorted(clock_gates.items()):
         if len(matched) != 1:
             refused.append(f"clock gate {gate} clocks registers of {len(matched)} base clock gates")
             continue
         old = matched.pop()
+        if old in renamed:
+            refused.append(f"base clock gate {old} matches {renamed[old]} and {gate}")
+        renamed[old] = gate
         for pin in ("ENA", "CLK"):
             if base_values.of(base.cells[old][1][pin]) != patched_values.of(patched.cells[gate][1][pin]):
                 refused.append(f"clock gate {gate} ({old} in the base) has another {pin}")
 
+    if arguments.rename:
+        with open(arguments.rename, "w") as names:
+            names.write("".join(f"{old} {gate}\n" for old, gate in sorted(renamed.items())))
     with open(arguments.report, "w") as report:
         report.write(f"changed registers {len(changed)}\n")
         for name in changed:

@@ -1,9 +1,13 @@
-# usage: CHECK_DEF=file CHECK_SPEF=file CHECK_SDC=file [CHECK_TO=macros] openroad -exit scripts/hold_paths.tcl
-# prints the worst hold path of each endpoint at the fast corner, one PATH line each
+# usage: CHECK_DEF=file CHECK_SPEF=file CHECK_SDC=file [CHECK_TO=macros] [CHECK_DELAY=max CHECK_CORNER=slow CHECK_COUNT=n]
+#        openroad -exit scripts/hold_paths.tcl
+# prints the worst hold path of each endpoint at the fast corner, or setup at another corner, one PATH line each
 source flow/config.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib $fast_libs { read_liberty $lib }
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "fast"}]
+set delay [expr {[info exists ::env(CHECK_DELAY)] ? $::env(CHECK_DELAY) : "min"}]
+set count [expr {[info exists ::env(CHECK_COUNT)] ? $::env(CHECK_COUNT) : 400}]
+foreach lib [set ${corner}_libs] { read_liberty $lib }
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
@@ -21,7 +25,7 @@ set targets {}
 if {[info exists ::env(CHECK_TO)]} {
   set targets [list -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile*" *] -filter "direction == input"]]
 }
-set paths [find_timing_paths -path_delay min {*}$targets -group_path_count 400 -endpoint_path_count 1 -sort_by_slack]
+set paths [lrange [find_timing_paths -path_delay $delay {*}$targets -group_path_count $count -endpoint_path_count 1 -sort_by_slack] 0 $count-1]
 foreach path $paths {
   puts [format "PATH %8.1f %s %s %s %s" [get_property $path slack] \
     [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]] \
