@@ -491,8 +491,9 @@ grows by exactly as much as DESCRIPTORS - DUPLICATE_HITS + REQUEUES.
 Timing
 ~~~~~~
 
-A read of STATUS returns IDLE as the core holds it at the cfg_clk edge at
-which csr_rvalid rises, which is the edge after the one that takes csr_arvalid.
+A read of STATUS returns IDLE as the core held it just before the cfg_clk edge
+at which csr_rvalid rises, which is the edge after the one that takes
+csr_arvalid. A rise of IDLE at that same edge is seen by the next read.
 
 When the last page's last beat is the last event in the block, the pass
 having ended and every slot being free before it, IDLE rises within six
@@ -508,8 +509,10 @@ clocks of the Clocks section:
 
 When the end of the pass is the last event, IDLE rises one core_clk cycle
 after PASS_ACTIVE falls. When the last discarded read after a stream reset is
-the last event, IDLE rises within four core_clk cycles of the edge that takes
-the burst's last beat on the host fabric.
+the last event, IDLE rises at the fifth core_clk edge after the edge that takes
+the burst's last beat on the host fabric: the beat's pin register, the burst's
+end, its completion, the slot's release and the IDLE register each take one
+edge.
 
 DRAINED is set in EVENTS at most two cfg_clk cycles after the core_clk edge at
 which IDLE rises, and csr_irq follows one cfg_clk cycle later. A read of STATUS
