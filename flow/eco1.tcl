@@ -51,11 +51,13 @@ proc scan_master {master} {
   }
   return [$db findMaster [dict get $scan_twins $cell]$flavour]
 }
+# Names keep the database's escaped brackets, as the netlist's registers have them: a bare [5] would read
+# as a bus bit in the DEF and part the flop from its nets' parasitics.
 set new_flops {}
 foreach entry $new_registers {
   lassign $entry name master data peers
-  set inst [odb::dbInst_create $block [scan_master $master] $name]
-  set output [odb::dbNet_create $block "${name}_eco1_qn"]
+  set inst [odb::dbInst_create $block [scan_master $master] [string map {[ \\[ ] \\]} $name]]
+  set output [odb::dbNet_create $block "eco1_qn_[llength $new_flops]"]
   [$inst findITerm QN] connect $output
   [$inst findITerm SE] connect $scan_enable
   lappend new_flops $inst
@@ -78,7 +80,7 @@ proc reference_net {reference} {
       if {$iterm eq "NULL"} { error "$name has no pin $pin" }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "${name}_eco1_[string tolower $pin]"]
+        set net [odb::dbNet_create $block "eco1_pin_net_[incr ::pin_nets]"]
         $iterm connect $net
       }
       return $net
