@@ -410,3 +410,176 @@ the protocol model or RTL assertion that covers it.
      - resets that overlap
      - Resets
      - +test=reset_all, 72 resets of nine kinds
+
+ECO 1
+-----
+
+The ECO 1 plan was reviewed once after release 1.1, by a review that had no
+part in it, given the requirements, the released Interface chapter and RTL,
+and the plan (E1-1 to E1-3). Before the RTL patch was written, a second review
+with no part in the change, given only the requirements, the patched Interface
+chapter and the ECO plan, worked cases through the chapter's ECO section to
+break it (E1-4 to E1-17). The bench's measurement and its mutant run found
+E1-18 and E1-19. Each fix stands in the chapter's ECO section. The bench cases
+named below are in the patched bench (``eco/tb.patch``), print their own
+verdict lines and fail on the released RTL (``make eco1-bench-unpatched``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - The release database is filled after routing, so new cells find no
+       free site, and hold buffers added after the reroute stay unrouted.
+     - serious
+     - One round in the order of the post-route stage: fill removed,
+       incremental global route, cones, scan and clock hookup, repair with
+       new cells only, legalization with every old cell locked, reroute,
+       extraction, fill last.
+     - the ECO stage; sign-off frozen, placement and routing, and the route
+       gate, on the ECO layout
+   * - E1-2
+     - The new core_clk flops, stitched by nearness, join a chain of another
+       domain, and shift mode crosses two trees.
+     - serious
+     - Each new flop joins a chain of its own domain between two adjacent
+       members, never after a synchronizer's first stage. The chain table is
+       written again.
+     - scan shift through all 16 chains and the floorplan gate's chain check,
+       on the ECO layout
+   * - E1-3
+     - On an idle block a stream reset clears the core's allocate pointer
+       before the release pointer comes back cleared, so IDLE falls and
+       DRAINED is set by a reset alone.
+     - serious
+     - Staging counts as free while a reset has it closed, and every IDLE
+       term is sampled on one core edge.
+     - +test=reset_net, net_reset_idle_pointers: a stream reset at each of
+       the eight pointer values; +test=reset_all, idle_resets
+   * - E1-4
+     - The bound from the last beat was given as five and as six cycles, and
+       it fails where the pass ends after the last page has left, or after a
+       stream reset.
+     - serious
+     - The bound is given once, as six core cycles, with its condition.
+       Separate figures are given for the end of the pass and for the last
+       discarded read.
+     - +test=backpressure, idle_after_stall; +test=window, pass_end_idle;
+       +test=reset_net, discarded_read_idle
+   * - E1-5
+     - After a core reset, reads outstanding on the fabric return beats that
+       the next pass could take as its own, and the stream side can still
+       offer its ending beat while IDLE is 1. PAGES_SENT reads 0 after it.
+     - serious
+     - The integration notes already require the fabric interface to be reset
+       with core_rst_n. The chapter says that IDLE then covers the core only,
+       and limits the PAGES_SENT rule to a span without a core or stream
+       reset.
+     - +test=reset_core, core_reset_draining
+   * - E1-6
+     - A core reset with a START pending gives two values of IDLE.
+     - serious
+     - A core reset cancels a pending start, and a START written during it is
+       not acted on.
+     - +test=reset_core, core_reset_start
+   * - E1-7
+     - Resets together while draining, or a core reset between the last beat
+       and the rise of IDLE, give two outcomes for DRAINED.
+     - serious
+     - A rise caused by a core reset never sets DRAINED. A rise by draining
+       in the last three cfg_clk cycles before a core reset takes effect is
+       order free.
+     - +test=reset_core, core_reset_draining; +test=reset_all, idle_resets.
+       The order-free window itself has no bench case.
+   * - E1-8
+     - cfg_rst_n gives IDLE a reset value while the pass goes on, so a read
+       after the reset can return 1 with pages in the block.
+     - serious
+     - STATUS is held by the core. Its reset values are those after
+       core_rst_n, and cfg_rst_n does not change it.
+     - +test=reset_cfg_iommu, cfg_reset_draining
+   * - E1-9
+     - STOP with PAUSE set ends the pass only when PAUSE returns to 0, and
+       words that land after STOP were left out of the drain.
+     - serious
+     - The STOP row follows Pass control and counts every landed word.
+     - +test=pause_stop, stop_while_draining and pause_while_draining
+   * - E1-10
+     - Across a stream reset the 3-bit pointer pair could read as taken
+       buffers, and a last beat taken just before the reset had no stated
+       count.
+     - minor
+     - The core's view closes before the cleared release pointer can reach it
+       and reopens only when both pointers are equal. Such a last beat is
+       order free in PAGES_SENT.
+     - +test=reset_net, net_reset_idle_pointers. The order-free beat has no
+       bench case.
+   * - E1-11
+     - The bounds could not be checked at the pins, because the sampling edge
+       of a STATUS read was not tied to a handshake.
+     - minor
+     - The read samples at the edge at which csr_rvalid rises, and the bounds
+       are also given in ns at the pins.
+     - +test=backpressure, idle_after_stall
+   * - E1-12
+     - DRAINED can show up to two cfg_clk cycles after IDLE reads 1, so a
+       clear written at once can leave it set.
+     - minor
+     - The lag is stated, and software clears DRAINED before it writes START.
+     - +test=errors, clear_meets_drained and drained_irq
+   * - E1-13
+     - START meeting the rise of IDLE can leave a one-cycle 1 that no read
+       sees.
+     - minor
+     - The row says so, and which pass DRAINED belongs to.
+     - +test=pause_stop, start_meets_idle and start_while_draining
+   * - E1-14
+     - A word that lands as all ones after a fabric error writes descriptors,
+       and the count software compares with was not stated.
+     - minor
+     - DRAINED follows written descriptors, and PAGES_SENT grows by
+       DESCRIPTORS - DUPLICATE_HITS + REQUEUES between two IDLE = 1 reads.
+     - +test=errors, fabric_error_page; +test=marks, counting_marks;
+       +test=duplicates, counting_duplicates
+   * - E1-15
+     - A mark meeting the completion of a slot on its requeued copy was said
+       to read the page again.
+     - minor
+     - Such a slot completes and is freed.
+     - +test=marks, mark_meets_completion
+   * - E1-16
+     - The plan says a reset of an idle block sets nothing, while the Resets
+       section sets its events.
+     - minor
+     - None needed: the chapter says no event beyond those of the Resets
+       section.
+     - +test=reset_all, idle_resets
+   * - E1-17
+     - A rise of IDLE just before a register reset takes effect is cleared
+       from EVENTS, and software waiting for DRAINED then waits for ever.
+     - minor
+     - The cfg_rst_n row says so, and that software reads IDLE after a
+       register reset.
+     - +test=reset_cfg_iommu, cfg_reset_draining
+   * - E1-18
+     - The chapter's first draft gave four core cycles from the last
+       discarded beat to IDLE. The bench measured five, which the stages
+       give: the beat's pin register, the burst's end, its completion, the
+       slot's release and the IDLE register.
+     - minor
+     - The chapter gives the fifth edge.
+     - +test=reset_net, discarded_read_idle
+   * - E1-19
+     - The mutant run of the patched bench left one survivor: the term of a
+       read request still on offer dropped from the outstanding reads.
+       Staging then reopens early after a stream reset, and a page whose
+       request the fabric takes after the reset is sent.
+     - minor
+     - None needed in the design or the chapter, which counts a read from the
+       rise of hfi_arvalid. The bench gained the case that was missing.
+     - +test=reset_net, offered_read_discarded
