@@ -5,9 +5,12 @@ BASE := build/mps
 ECO1_RTL := $(RTL:rtl/%=$(ECO1)/rtl/%)
 ECO1_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*.svh) eco/rtl.patch eco/tb.patch design.json
 ECO1_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*.lib.gz)))
+# the new flops, by their names in the database
+ECO1_FLOPS := u_csr.drained_event$$_DFF_P_ u_csr.event_acknowledge\[5\]$$_DFF_P_ u_csr.event_held\[5\]$$_DFF_P_ \
+  u_csr.event_taken\[5\]$$_DFF_P_ u_csr.events\[5\]$$_DFF_P_ u_csr.idle$$_DFF_P_ u_csr.irq_enable\[5\]$$_DFFE_PP_ u_csr.pages_in_block$$_DFF_P_
 ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1)/design.json
 
-.PHONY: eco1 eco1-route eco1-equivalence eco1-bench-unpatched eco1-final eco1-handoff eco1-handoff-check eco1-checks eco1-signoff-function eco1-equivalence-unpatched
+.PHONY: eco1 eco1-picture eco1-route eco1-equivalence eco1-bench-unpatched eco1-final eco1-handoff eco1-handoff-check eco1-checks eco1-signoff-function eco1-equivalence-unpatched
 
 # The copy's stamp lies beside the patched sources, so that the clock report can trace the layout to a commit.
 $(ECO1)/rtl/inputs.sha256: $(ECO1_SOURCES) FORCE
@@ -96,3 +99,8 @@ $(ECO1)/unpatched.json: $(ECO1)/design.json
 
 eco1-bench-unpatched: $(ECO1)/unpatched.json
 	DESIGN=$< scripts/eco1_bench_unpatched.sh
+
+# the ECO's cells on the routed layout, for the run record
+eco1-picture: eco1
+	python3 scripts/eco_picture.py $(ECO1)/eco/mps.def $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) --out runs/eco1_region.png \
+	  --new 'eco1_*' $(foreach flop,$(ECO1_FLOPS),'$(flop)')

@@ -32,6 +32,9 @@ def main():
     arguments = parser.parse_args()
 
     sizes = macro_sizes(arguments.lefs)
+    # a name with brackets is given whole, escaped as the database holds it; only * patterns are matched
+    exact = {pattern.replace("\\", "") for pattern in arguments.new if "*" not in pattern}
+    patterns = [pattern for pattern in arguments.new if "*" in pattern]
     text = open(arguments.def_file).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
@@ -50,7 +53,7 @@ def main():
         box = (float(x) / units, float(y) / units, float(x) / units + w, float(y) / units + h)
         if master.startswith("fakeregfile"):
             macros.append(box)
-        elif any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.new):
+        elif name in exact or any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
             new.append(box)
         else:
             old.append(box)
