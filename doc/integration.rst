@@ -360,6 +360,21 @@ The ECO is accepted when that configuration gives SIGNOFF PASS and the project's
 own checks (route gate, clock and cell reports, scan shift, four-state check and
 equivalence against the patched RTL) pass on its database.
 
+ECO 1
+-----
+
+ECO 1 adds STATUS.IDLE and the event DRAINED (Interface chapter, section
+ECO 1). Its layout is the release 1.1 layout with 379 cells added and 27
+removed; no cell, pin or tree buffer moved, so the outline, the pins and the
+clock structure are those of release 1.1. ``make eco1-handoff`` writes its
+views to ``build/mps_eco1/handoff/`` with the same files as the release's.
+Three scan chains are longer: chain 0 has 994 flops, chain 2 995 and chain 10
+301, and the chain table there gives them.
+
+Software that waits for a pass to drain clears DRAINED, writes START, and
+after DRAINED is set reads STATUS until IDLE is 1 before it reads PAGES_SENT.
+After a register reset it reads IDLE instead of waiting for DRAINED.
+
 Known limitations
 -----------------
 
