@@ -15,3 +15,4 @@ shift-modes-grid,route,96,60263,15215,73.4,14.6,0,7.3,0,0
 eco-routed,eco,96,60285,15216,73.4,14.6,0,10.1,,0
 release-1.0-signoff,eco,96,60266,15216,73.4,21.2,0,9.5,0,0
 release-1.1-signoff,eco,96,60266,15216,73.4,21.2,0,9.5,0,0
+eco1-routed,eco1,96,60618,15273,73.6,21.2,0,9.5,,0

@@ -13,3 +13,17 @@ mps,setup_slack_ns,0.021187
 mps,synth_cells,48415
 mps,timed_endpoints,64618
 mps,wire_length_um,514312
+mps_eco1,bench_net_cycles_per_page,65
+mps_eco1,cell_area_um2,9869.99
+mps_eco1,core_area_um2,20742.9
+mps_eco1,die_area_um2,21530.1
+mps_eco1,excepted_endpoints,358
+mps_eco1,exceptions,8
+mps_eco1,hold_slack_ns,0.00954
+mps_eco1,max_delays_ns,0.85
+mps_eco1,period_ns,0.851
+mps_eco1,power_mw,168.071
+mps_eco1,setup_slack_ns,0.021181
+mps_eco1,synth_cells,48335
+mps_eco1,timed_endpoints,64650
+mps_eco1,wire_length_um,518991
