@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of the block is ECO 1, level ``mps_eco1``, on the routed layout of release 1.1. Its
+sources are those of commit ``c576e9e``, whose whole sign-off run in a clean checkout gave SIGNOFF
+PASS for ``mps`` and for ``mps_eco1``, and the run that releases it is recorded in the run record
+Release 1.2. The released RTL, bench, constraints and flow scripts are those of release 1.1, and
+``make`` rebuilds the release 1.1 layout exactly: the patched RTL and bench stand in ``eco/``, and
+``make eco1`` builds the ECO layout from the release database.
+
+Changes
+~~~~~~~
+
+- STATUS[2] IDLE reads 1 when no pass is active or pending and no page is left in the walker,
+  the descriptor queue, the issue pipeline, a slot, a page read or a page buffer. IDLE rises
+  within six core_clk cycles of the last beat taken on the stream.
+- EVENTS[5] DRAINED is set when IDLE rises after a descriptor was written, and IRQ_ENABLE[5]
+  puts it on csr_irq. A reset of an idle block sets no further event, and IDLE stays 1.
+- ID[15:8] reads 0x02.
+- The Interface chapter's section ECO 1 gives the fields, the bounds at the pins, what each reset
+  does to IDLE and DRAINED, and the outcome where requests meet, after a review of its draft
+  (design review E1-4 to E1-17). The bench has a case for each, 25 in all, and each fails on the
+  released RTL.
+- The layout adds 379 cells and removes 27, moves none, and reroutes 914 nets. Three scan chains
+  are longer (chains 0, 2 and 10). Setup (+21.2 ps at SS), hold (+9.5 ps at FF) and the drop
+  (2.02% VDD, 2.07% VSS) are those of release 1.1, and the clock figures lie within 0.3 ps of
+  them.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.1 remain, and ECO 1 adds these:
+
+- The cone cells were all given the strongest super-low-threshold size of their function, which
+  the slot tree into IDLE needed. Cells with slack to spare were not sized down, so the ECO adds
+  57 um2 of cell area and 371 super-low-threshold cells.
+- The order-free windows of the ECO section's reset table have no bench case.
+
 Release 1.1
 -----------
 
