@@ -7,6 +7,7 @@ import argparse
 import fnmatch
 import re
 import subprocess
+import tempfile
 
 
 def macro_sizes(lef_paths):
@@ -66,9 +67,10 @@ def main():
     draw = [f"viewbox 0 0 {width} {height}", "fill white", f"rectangle 0,0 {width},{height}", "fill '#e8e8e8' stroke none"] + [rectangle(box) for box in old]
     draw += ["fill '#a0a0a0' stroke '#606060'"] + [rectangle(box) for box in macros]
     draw += ["fill '#d00000' stroke '#d00000'"] + [rectangle(box, 0.8) for box in new]
-    script = arguments.out + ".mvg"
-    open(script, "w").write("\n".join(draw) + "\n")
-    subprocess.run(["convert", f"mvg:{script}", arguments.out], check=True)
+    with tempfile.NamedTemporaryFile("w", suffix=".mvg") as script:
+        script.write("\n".join(draw) + "\n")
+        script.flush()
+        subprocess.run(["convert", f"mvg:{script.name}", arguments.out], check=True)
     print(f"{len(new)} new cells, {len(old)} old cells, {len(macros)} macros drawn to {arguments.out}")
 
 
