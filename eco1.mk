@@ -79,15 +79,9 @@ eco1-checks: eco1-final
 	grep -h -e '^PASS' -e '^FAIL' $(ECO1)/eco/floorplan.log; \
 	exit $$status
 
-# The ECO netlist must fail against the released RTL: its new flops have no partner there, or a point differs.
+# the ECO netlist must fail against the released RTL
 eco1-equivalence-unpatched: eco1
-	@mkdir -p build/dv
-	@BUILD=$(ECO1) SYNTH_NETLIST=$(BASE)/synth/mps.v CLOCK_GATES=as_enables tools/equivalence.sh "" build/dv/equivalence-eco1-unpatched \
-	  > build/dv/equivalence-eco1-unpatched.log; \
-	status=$$?; \
-	if [ $$status -ne 0 ] && grep -q -e 'without partner.*u_csr\.idle' -e 'points that differ' build/dv/equivalence-eco1-unpatched/layout/eqcheck.out; then \
-	  echo "PASS eco1-equivalence-unpatched: refused against the released RTL (exit $$status): $$(grep -o -m1 'registers without partner (none found): [^,]*, [^,]*' build/dv/equivalence-eco1-unpatched/layout/eqcheck.out)"; \
-	else echo "FAIL eco1-equivalence-unpatched: exit $$status without a new flop or a difference named; see build/dv/equivalence-eco1-unpatched.log"; exit 1; fi
+	@BUILD=$(ECO1) SYNTH_NETLIST=$(BASE)/synth/mps.v tools/equivalence_unpatched.sh build/dv/equivalence-eco1-unpatched
 
 eco1-signoff-function: $(ECO1)/design.json
 	signoff run signoff/mps_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco1-function
