@@ -75,7 +75,7 @@ First run: the slot tree missed setup
 On placement estimates the first run missed setup at SS by 223 ps, on the new tree over the 96
 slots into ``u_csr.idle`` and ``u_csr.drained_event``. The cone came from synthesis at its
 smallest sizes, with AND4x1 and AND5x1 driving 15 to 19 fF across the slot tracker and slews of
-up to 306 ps. Setup repair set the two ends apart as lying far behind all others and gave back
+up to 306 ps. Setup repair left the two ends as they were and gave back
 none of the miss, with or without its last steps, a margin, or its sizing and buffering moves
 alone. Every new cone cell now takes the strongest super-low-threshold cell of its function
 before repair, which gave +14.6 ps on the estimates and on the stage's own extraction.
@@ -169,7 +169,7 @@ Sign-off and own checks
 ``signoff run signoff/mps_eco1.toml --only timing,layout,logic,decks``: 22 passed, antenna not
 applicable. Setup at SS +21.2 ps and hold at SS, TT and FF +28.7, +19.2 and +9.5 ps in both
 modes, as for release 1.1. Equivalence and the RTL comparison pass on the patched sources.
-Static drop is 2.07% at SS (13.0 mV), and power in the workload run 168.1 mW.
+Static drop at SS is 2.02% on VDD and 2.07% on VSS (13.0 mV), and power in the workload run 168.1 mW.
 
 ========================== ======================= =======================
 Own check                  Release 1.1             ECO 1
@@ -187,10 +187,11 @@ The route gate finds 62,555 routed nets with no open and no router violation. Eq
 ECO netlist against the patched RTL is proved (``make eco1-equivalence``): the patched RTL
 against its synthesis in 10 s, and that synthesis against the ECO netlist in 3 s, register by
 register. That second step takes each library clock gate as the enable that it is
-(``clock_gates: as_enables``). With the gates taken as cells it ended undecided, because the
+(the setting is given in ``tools/README.rst``). With the gates taken as cells it ended undecided, because the
 ECO netlist keeps the release's data cones of gated registers, which the patched synthesis had
 rebuilt where the gate is closed. Against the released RTL the same check is refused, with the
-eight new flops named as having no partner (``make eco1-equivalence-unpatched``). The four-state
+new flops named as unpaired (``make eco1-equivalence-unpatched``). That refusal check was seen to
+fail once, as it must, when pointed at the patched RTL, against which the netlist is equal. The four-state
 check finds every control output known after each reset.
 
 The patched bench passes sign-off's bench, coverage (99.7% of lines, 99.4% of branches) and
