@@ -4,11 +4,11 @@ Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hyperviso
 
 ![Routed layout of mps](runs/mps_routed.png)
 
-**Release 1.2** is ECO 1 (level `mps_eco1`) on the routed layout of release 1.1: STATUS.IDLE, the event DRAINED and ID version 0x02 (Interface chapter, section ECO 1). Its sources are those of commit `c576e9e`. The whole sign-off run of that commit in a clean checkout (`make signoff`) gives **SIGNOFF PASS** for `mps` and for `mps_eco1`, with every goal met and every project check passing, and the release run (`make eco1-handoff`, then `signoff run signoff/mps_eco1.toml --release`) gives **SIGNOFF PASS** with nothing open (`runs/release-1.2.rst`, release notes in `doc/release_notes.rst`). The released RTL, bench, constraints and flow stay as in release 1.1, and `make` still rebuilds the release 1.1 layout exactly (routed DEF SHA-256 `bf6479b17e6d1abe`); the patches stand in `eco/`, and `make eco1` builds the ECO layout from that database (`runs/eco1.rst`). The picture above is of the ECO layout. `signoff/pending` is empty.
+**Release 1.2** is ECO 1 (level `mps_eco1`) on the routed layout of release 1.1: STATUS.IDLE, the event DRAINED and ID version 0x02 (Interface chapter, section ECO 1). Its sources are those of commit `c576e9e` (tag `v1.2`). The whole sign-off run of that commit in a clean checkout (`make signoff`) gives **SIGNOFF PASS** for `mps` and for `mps_eco1`, with every goal met and every project check passing, and the release run (`make eco1-handoff`, then `signoff run signoff/mps_eco1.toml --release`) gives **SIGNOFF PASS** with nothing open (`runs/release-1.2.rst`, release notes in `doc/release_notes.rst`). The released RTL, bench, constraints and flow stay as in release 1.1, and `make` still rebuilds the release 1.1 layout exactly (routed DEF SHA-256 `bf6479b17e6d1abe`); the patches stand in `eco/`, and `make eco1` builds the ECO layout from that database (`runs/eco1.rst`). The picture above is of the ECO layout. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit `c576e9e` (`signoff run signoff/mps_eco1.toml --record` and `signoff run signoff/mps.toml --record`, recorded in `runs/signoff.csv`) and from `make eco1-checks` and `make cell-report clock-report` on the same layouts. Later commits change only records and documents. Where release 1.1 differs, its figure follows in brackets.
+Figures come from the whole sign-off run of commit `c576e9e` (`signoff run signoff/mps_eco1.toml --record` and `signoff run signoff/mps.toml --record`, recorded in `runs/signoff.csv`) and from `make eco1-checks` and `make cell-report clock-report` on the same layouts. Later commits change records, documents and two of the project's own scripts (the ECO picture, and the refusal of the ECO netlist against the released RTL), and no source, constraint or layout script. Where release 1.1 differs, its figure follows in brackets.
 
 | Target | Limit | Measured, release 1.2 | Source |
 |---|---|---|---|
