@@ -94,5 +94,6 @@ timed endpoints            64,618                64,650
 ========================== ===================== =====================
 
 Not run in this release: the protocol models (``make model``), since the ECO changes no protocol
-state that they model, and CI, which ran on commit ``768ba77`` (19 of 19 steps, 32 minutes, empty
-HOME); the commits between change only documents, records and the picture target.
+state that they model, and CI, which ran in a fresh clone with an empty HOME on commit ``768ba77`` and again on
+``f53c4df``, the later one after the refusal check's move (19 of 19 steps both times, 32 and 31
+minutes).

@@ -72,7 +72,7 @@ Nothing is open in `signoff/pending`. Known weaknesses, which fail no check:
 | `make eco1-signoff-function` | the patched bench, coverage and mutants through the sign-off command |
 | `make eco1-bench-unpatched` | the patched bench on the released RTL, where each ECO case must fail |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the bench, coverage and mutants through the sign-off command, the flow at full size through detailed routing and the ECO stage, the start-state runs, the early sign-off on the placed layout, the route and floorplan gates, equivalence of the routed netlist, scan shift and the four-state check, the self-test of each own check, and for ECO 1 the patched bench, coverage and mutants, the ECO stage through detailed routing, its route gate and its equivalence. At commit `768ba77` it passed 19 of 19 steps in 32 minutes with an empty HOME. Build output goes to `build/`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the bench, coverage and mutants through the sign-off command, the flow at full size through detailed routing and the ECO stage, the start-state runs, the early sign-off on the placed layout, the route and floorplan gates, equivalence of the routed netlist, scan shift and the four-state check, the self-test of each own check, and for ECO 1 the patched bench, coverage and mutants, the ECO stage through detailed routing, its route gate and its equivalence. At commit `f53c4df` it passed 19 of 19 steps in 31 minutes with an empty HOME. Build output goes to `build/`.
 
 ## Tools
 
