@@ -94,6 +94,6 @@ timed endpoints            64,618                64,650
 ========================== ===================== =====================
 
 Not run in this release: the protocol models (``make model``), since the ECO changes no protocol
-state that they model, and CI, which ran in a fresh clone with an empty HOME on commit ``768ba77`` and again on
-``f53c4df``, the later one after the refusal check's move (19 of 19 steps both times, 32 and 31
-minutes).
+state that they model. CI is not part of the release run. It ran in a fresh clone with an empty
+HOME on commit ``768ba77`` and again on ``f53c4df``, after the refusal check's move, and passed
+19 of 19 steps both times, in 32 and 31 minutes.
