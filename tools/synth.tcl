@@ -29,7 +29,9 @@ set_keep_registers
 
 read_rtl -top mps -parameter SLOTS=$slots $sources
 set_clock_gating -cells ICGx1_ASAP7_75t_R
-read_sdc -read_dir /opt/signoff constraints/mps_func.sdc
+# a speed grade names its own constraints in SYNTH_SDC, which read the block's common part in constraints/
+set sdc [expr {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne "" ? $::env(SYNTH_SDC) : "constraints/mps_func.sdc"}]
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
 synthesize
 report_results > $out_dir/results.rpt
