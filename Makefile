@@ -8,7 +8,15 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONSTRAINTS := $(wildcard constraints/*)
+# Another level (a speed grade) gives its own sources, constraints, synthesis constraints, flow settings and
+# reference floorplan; for the block all are empty or the block's own.
+SYNTH_RTL ?= $(RTL)
+LEVEL_CONSTRAINTS ?=
+SETTINGS ?=
+FLOORPLAN_REFERENCE ?=
+export SYNTH_SDC ?=
+export FLOW_SETTINGS := $(SETTINGS)
+CONSTRAINTS := $(wildcard constraints/*) $(LEVEL_CONSTRAINTS)
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -40,31 +48,31 @@ endef
 
 # the ECO's folder takes its layout from the ECO stage, and only the later rules below
 ifneq ($(BUILD),build/mps_eco1)
-$(BUILD)/synth/inputs.sha256: $(RTL) $(CONSTRAINTS) tools/synth.tcl FORCE
+$(BUILD)/synth/inputs.sha256: $(SYNTH_RTL) $(CONSTRAINTS) tools/synth.tcl FORCE
 	$(call content_stamp,SLOTS=$(SLOTS))
 
 $(BUILD)/synth/mps.v: $(BUILD)/synth/inputs.sha256
-	$(call synthesize,$(@D),$(SLOTS),$(RTL))
+	$(call synthesize,$(@D),$(SLOTS),$(SYNTH_RTL))
 
-$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/mps.v flow/config.tcl flow/floorplan.tcl FORCE
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/mps.v flow/config.tcl $(SETTINGS) flow/floorplan.tcl $(FLOORPLAN_REFERENCE) FORCE
 	$(call content_stamp)
 
 $(BUILD)/floorplan/mps.odb: $(BUILD)/floorplan/inputs.sha256
 	$(call layout_stage,flow/floorplan.tcl,$(@D)/floorplan.log)
 
-$(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/mps.odb flow/config.tcl flow/pdn.tcl FORCE
+$(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/mps.odb flow/config.tcl $(SETTINGS) flow/pdn.tcl FORCE
 	$(call content_stamp)
 
 $(BUILD)/pdn/mps.odb: $(BUILD)/pdn/inputs.sha256
 	$(call layout_stage,flow/pdn.tcl,$(@D)/pdn.log)
 
-$(BUILD)/scan/inputs.sha256: $(BUILD)/pdn/mps.odb flow/config.tcl flow/domains.tcl flow/scan.tcl constraints/mps_scan_chains.tcl FORCE
+$(BUILD)/scan/inputs.sha256: $(BUILD)/pdn/mps.odb flow/config.tcl $(SETTINGS) flow/domains.tcl flow/scan.tcl constraints/mps_scan_chains.tcl FORCE
 	$(call content_stamp)
 
 $(BUILD)/scan/mps.odb: $(BUILD)/scan/inputs.sha256
 	$(call layout_stage,flow/scan.tcl,$(@D)/scan.log)
 
-$(BUILD)/place/inputs.sha256: $(BUILD)/scan/mps.odb flow/config.tcl flow/place.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/place/inputs.sha256: $(BUILD)/scan/mps.odb flow/config.tcl $(SETTINGS) flow/place.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(BUILD)/place/mps.odb: $(BUILD)/place/inputs.sha256
@@ -72,13 +80,13 @@ $(BUILD)/place/mps.odb: $(BUILD)/place/inputs.sha256
 
 $(BUILD)/place/mps.def: $(BUILD)/place/mps.odb
 
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/mps.odb flow/config.tcl flow/cts.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/mps.odb flow/config.tcl $(SETTINGS) flow/cts.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(BUILD)/cts/mps.odb: $(BUILD)/cts/inputs.sha256
 	$(call layout_stage,flow/cts.tcl,$(@D)/cts.log)
 
-$(BUILD)/route/inputs.sha256: $(BUILD)/cts/mps.odb flow/config.tcl flow/route.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/mps.odb flow/config.tcl $(SETTINGS) flow/route.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(BUILD)/route/mps.odb: $(BUILD)/route/inputs.sha256
@@ -86,7 +94,7 @@ $(BUILD)/route/mps.odb: $(BUILD)/route/inputs.sha256
 
 $(BUILD)/route/mps.def $(BUILD)/route/mps.spef: $(BUILD)/route/mps.odb
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef flow/config.tcl flow/eco.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef flow/config.tcl $(SETTINGS) flow/eco.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(BUILD)/eco/mps.odb: $(BUILD)/eco/inputs.sha256
@@ -95,7 +103,7 @@ $(BUILD)/eco/mps.odb: $(BUILD)/eco/inputs.sha256
 $(BUILD)/eco/mps.def $(BUILD)/eco/mps.spef $(BUILD)/eco/drc.rpt: $(BUILD)/eco/mps.odb
 endif
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef flow/config.tcl flow/final.tcl flow/view.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef flow/config.tcl $(SETTINGS) flow/final.tcl flow/view.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(BUILD)/final/mps.v $(BUILD)/final/mps.lef $(BUILD)/final/mps.sdc $(BUILD)/final/mps.spef &: $(BUILD)/final/inputs.sha256
@@ -223,3 +231,4 @@ signoff: all eco1-final
 	exit $$status
 include handoff.mk
 include eco1.mk
+include mps_1250.mk

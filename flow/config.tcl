@@ -132,3 +132,6 @@ set hold_buffer_share 7.0
 # routing
 # Fill goes in after the router, so it holds no decap cell, which could break spacing to the wires.
 set filler_cells [concat {*}[lmap vt {R L SL} { list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt }]]
+
+# A level other than the block (a speed grade) gives its own settings in a file that make names.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} { source $::env(FLOW_SETTINGS) }

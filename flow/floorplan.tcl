@@ -20,8 +20,13 @@ foreach inst [$block getInsts] {
   set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} { set macro_width [expr {max($macro_width, double([$master getWidth]) / $dbu)}] }
 }
-set core_height [expr {round(sqrt($synth_area / $core_utilization / $aspect_ratio) / $macro_y_grid) * $macro_y_grid}]
-set core_width [expr {ceil($synth_area / $core_utilization / $core_height / $site_width) * $site_width}]
+# A level that keeps another level's outline gives its core size instead.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_height [expr {round(sqrt($synth_area / $core_utilization / $aspect_ratio) / $macro_y_grid) * $macro_y_grid}]
+  set core_width [expr {ceil($synth_area / $core_utilization / $core_height / $site_width) * $site_width}]
+}
 set pair_width [expr {2 * $macro_width + $staging_channel}]
 set staging_width [expr {8 * $pair_width + 7 * $staging_back_gap + $staging_east_margin}]
 set core_macro_width [expr {3 * $macro_width + 2 * $core_macro_channel}]
@@ -132,8 +137,38 @@ set_io_pin_constraint -pin_names [ports dlog_*] -region [edge_span top $core_mar
 set_io_pin_constraint -pin_names [ports {strm_valid strm_last strm_error}] \
   -region [edge_span bottom [expr {$staging_middle - 10}] [expr {$staging_middle + 10}]]
 set_io_pin_constraint -pin_names [ports {csr_* *_clk *_rst_n scan_*}] -region left:*
-place_pin -pin_name strm_ready -layer [lindex $vertical_pin_layers 0] -location [list [snap $staging_middle 0.048] 0] -force_to_die_boundary
-place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
+# A level that keeps another level's pins copies each pin's layer, shape and status from that level's floorplan.
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set stream [open $def_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text - section]} { error "no PINS section in $def_file" }
+  set copied 0
+  foreach entry [lrange [split $section ";"] 0 end-1] {
+    if {![regexp {^\s*-\s+(\S+)\s.*\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\).*\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$} \
+        $entry - name layer x1 y1 x2 y2 status x y]} {
+      error "pin entry not understood in $def_file: [string trim $entry]"
+    }
+    set bterm [$block findBTerm [string map {\\ {}} $name]]
+    if {$bterm eq "NULL"} { error "pin $name of $def_file is not a port of this netlist" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    # the database calls DEF's FIXED firm
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} { error "$def_file has $copied pins and this netlist [llength [$block getBTerms]] ports" }
+  puts "copied $copied pins from $def_file"
+}
+if {[info exists pin_reference]} {
+  copy_pins $pin_reference
+} else {
+  place_pin -pin_name strm_ready -layer [lindex $vertical_pin_layers 0] -location [list [snap $staging_middle 0.048] 0] -force_to_die_boundary
+  place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
+}
 
 write_db $floorplan_dir/mps.odb
 write_def $floorplan_dir/mps.def

@@ -9,3 +9,11 @@ build = "build/mps"
 synth = "$build/synth/mps.v"
 def = "$build/eco/mps.def"
 gds = "$build/final/mps.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mps_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mps_shift.sdc"]

@@ -1,4 +1,4 @@
-# the block's supply sources, crossings, macros, modes and scan, shared by the block and its ECOs
+# the block's supply sources, crossings, macros and scan, shared by the block, its ECOs and its speed grade
 
 # cfg_clk is core_clk divided by two at the clock generator, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
@@ -110,14 +110,6 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/mps_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mps_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

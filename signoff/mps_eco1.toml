@@ -40,3 +40,11 @@ max = 0.0
 [[goal]]
 figure = "nets_rerouted"
 max = 1100.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mps_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mps_shift.sdc"]

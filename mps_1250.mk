@@ -1,0 +1,36 @@
+# Speed grade 1250 (level mps_1250): release 1.2's function, the released RTL with ECO 1's patch and, where it
+# has one, the grade's own patch, implemented again at an 800 ps core clock in release 1.2's outline, pins and
+# macros. The base rules of the Makefile build it in its own folder with the grade's constraints and settings.
+GRADE := build/mps_1250
+GRADE_SETTINGS := mps_1250/flow.tcl
+GRADE_CONSTRAINTS := $(wildcard mps_1250/constraints/*)
+GRADE_PATCH := $(wildcard mps_1250/rtl.patch)
+GRADE_RTL := $(RTL:rtl/%=$(GRADE)/rtl/%)
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) DESIGN=$(GRADE)/design.json SETTINGS=$(GRADE_SETTINGS) \
+  LEVEL_CONSTRAINTS="$(GRADE_CONSTRAINTS)" SYNTH_SDC=mps_1250/constraints/mps_func.sdc SYNTH_RTL="$(GRADE_RTL)" \
+  FLOORPLAN_REFERENCE=$(BASE)/floorplan/mps.def SCHEDULE_TABLE=$(GRADE)/skew_schedule.rst
+
+# the copy: ECO 1's patched sources and bench, then the grade's patch; its design description has the copy's
+# paths and the grade's periods
+$(GRADE)/rtl/inputs.sha256: $(ECO1)/rtl/inputs.sha256 $(GRADE_PATCH) FORCE
+	$(call content_stamp)
+
+$(GRADE)/design.json: $(GRADE)/rtl/inputs.sha256 $(ECO1)/design.json
+	rm -rf $(GRADE)/tb $(GRADE)/rtl/*.sv
+	cp $(ECO1)/rtl/*.sv $(GRADE)/rtl/
+	cp -r $(ECO1)/tb $(GRADE)/
+	$(if $(GRADE_PATCH),patch -s -p1 -d $(GRADE) < $(GRADE_PATCH))
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [p.replace(sys.argv[2], sys.argv[3]) for p in d["files"]]; \
+	  d["bench"]["files"] = [p.replace(sys.argv[2], sys.argv[3]) for p in d["bench"]["files"]]; \
+	  d["bench"]["inc"] = [p.replace(sys.argv[2], sys.argv[3]) for p in d["bench"]["inc"]]; \
+	  d["model"] = d["model"].replace(sys.argv[2], sys.argv[3]); \
+	  periods = {"core_clk": 0.8, "cfg_clk": 1.6}; \
+	  [c.update(period_ns=periods[c["port"]], target_ns=periods[c["port"]]) for c in d["clocks"] if c["port"] in periods]; \
+	  json.dump(d, open(sys.argv[4], "w"), indent=1)' $(ECO1)/design.json $(ECO1)/ $(GRADE)/ $@
+
+$(GRADE_RTL): $(GRADE)/design.json
+
+# any base target in the grade's folder, such as mps_1250-place or mps_1250-check-route
+mps_1250-%: $(GRADE)/design.json $(BASE)/floorplan/mps.odb FORCE
+	$(GRADE_MAKE) $*
