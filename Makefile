@@ -176,13 +176,16 @@ SCHEDULE_TABLE ?= doc/skew_schedule.rst
 
 # own measures of the routed layout: clock insertion, skew and schedule at each corner; utilization, threshold mix, hold buffers
 # The two corners are judged together and written as the schedule table of the specification, which is committed.
+# PORT_REFERENCE names another layout's per-corner reports (clocks_slow.rpt clocks_fast.rpt), whose mean arrivals
+# at each interface's port registers this layout's must then meet within 10 ps at both corners.
+PORT_REFERENCE ?=
 clock-report: $(BUILD)/eco/mps.def $(BUILD)/eco/mps.spef
 	@status=0; for corner in slow fast; do \
 	  CHECK_DEF=$(BUILD)/eco/mps.def CHECK_SPEF=$(BUILD)/eco/mps.spef CHECK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
 	    > $(BUILD)/eco/clocks_$$corner.rpt || status=1; \
 	done; \
 	CHECK_REPORT="$(BUILD)/eco/clocks_slow.rpt $(BUILD)/eco/clocks_fast.rpt" CHECK_TABLE=$(SCHEDULE_TABLE) \
-	  $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/eco/clocks.rpt || status=1; \
+	  CHECK_PORT_REFERENCE="$(PORT_REFERENCE)" $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/eco/clocks.rpt || status=1; \
 	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/eco/clocks.rpt; exit $$status
 
 cell-report: $(BUILD)/eco/mps.def
@@ -192,9 +195,11 @@ cell-report: $(BUILD)/eco/mps.def
 # both reports must refuse their bad cases
 report-selftest:
 	@mkdir -p $(BUILD)/selftest
-	! CHECK_REPORT=tests/cases/clock_report_bad.rpt $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/selftest/clock_report.log
+	! CHECK_REPORT=tests/cases/clock_report_bad.rpt CHECK_PORT_REFERENCE=tests/cases/clock_report_reference.rpt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/selftest/clock_report.log
 	! CHECK_DEF=tests/cases/cells_bad.def $(OPENROAD) scripts/cell_report.tcl > $(BUILD)/selftest/cell_report.log
-	@for item in 'insertion slow  core_clk' 'skew      slow  net_clk' 'members   slow  core_sram_clk' 'schedule slow net_sram_clk: missing'; do \
+	@for item in 'insertion slow  core_clk' 'skew      slow  net_clk' 'members   slow  core_sram_clk' 'schedule slow net_sram_clk: missing' \
+	  'ports     slow  hfi_' 'ports slow dlog_: missing' 'ports     fast  csr_'; do \
 	  grep -q "^FAIL $$item" $(BUILD)/selftest/clock_report.log || { echo "not refused: $$item"; exit 1; }; done
 	@for item in utilization slvt_share hold_buffers; do \
 	  grep -q "^FAIL $$item" $(BUILD)/selftest/cell_report.log || { echo "not refused: $$item"; exit 1; }; done

@@ -1,24 +1,34 @@
 # usage: CHECK_DEF=file [CHECK_SPEF=file] CHECK_CORNER=slow|fast openroad -exit scripts/clock_report.tcl
-#        CHECK_REPORT="file ..." [CHECK_TABLE=file] openroad -exit scripts/clock_report.tcl, to judge reports written
-#        before, both corners together, and to write the schedule table from them
+#        CHECK_REPORT="file ..." [CHECK_TABLE=file] [CHECK_PORT_REFERENCE="file ..."] openroad -exit \
+#        scripts/clock_report.tcl, to judge reports written before, both corners together, and to write the schedule
+#        table from them, holding the port registers' mean arrivals to those of another layout's reports, if named
 source flow/config.tcl
 set domains {core_clk cfg_clk iommu_clk net_clk}
 set insertion_limit 380.0
 set skew_limit 60.0
 set schedule_tolerance 15.0
-set group_reasons {
-  core_sram_clk {Meets the macros' 50 ps input hold without hold buffers. The 240 ps reads of the descriptor queue and the records gain 70 ps.}
-  net_sram_clk {Meets the 50 ps input hold of the staging read address and enable without hold buffers.}
+set port_interfaces {hfi_ dlog_ strm_ csr_}
+set port_tolerance 10.0
+# A level's settings file (FLOW_SETTINGS, sourced by the config) may give its own reasons for its own groups.
+if {![info exists group_reasons]} {
+  set group_reasons {
+    core_sram_clk {Meets the macros' 50 ps input hold without hold buffers. The 240 ps reads of the descriptor queue and the records gain 70 ps.}
+    net_sram_clk {Meets the 50 ps input hold of the staging read address and enable without hold buffers.}
+  }
 }
 
 # Arrivals are midway between the early and late edge at the register, as the port budgets count them;
 # insertion is the latest late edge. Rows: insertion CORNER CLOCK REGISTERS EARLIEST MEAN LATEST,
 # skew CORNER CLOCK SKEW, schedule CORNER GROUP CLOCK PLAN MEAN EARLIEST LATEST (offsets from the clock's mean),
-# members CORNER GROUP CLOCK ON_TREE LISTED IN_BOTH, pins CORNER GROUP PIN..., layout CORNER COMMIT DEF SHA256 SPEF SHA256.
+# members CORNER GROUP CLOCK ON_TREE LISTED IN_BOTH, pins CORNER GROUP PIN..., ports CORNER INTERFACE REGISTERS MEAN,
+# layout CORNER COMMIT DEF SHA256 SPEF SHA256.
 # Members are the register-file clock pins on the clock's tree, as the tree stage finds them, against the
-# constraints' list of the group.
-proc judge {lines corners} {
-  global domains clock_groups group_reasons insertion_limit skew_limit schedule_tolerance
+# constraints' list of the group. An interface's port registers are those that its input ports reach and those
+# that reach its output ports, with no register between. Their mean arrival is only reported when the reference is
+# none; else the reference (CORNER,INTERFACE to REGISTERS MEAN, layout,CORNER to its layout row, and unread to the
+# error if it could not be read) must have the row, and the mean must lie within the tolerance of its mean.
+proc judge {lines corners {reference none}} {
+  global domains clock_groups group_reasons insertion_limit skew_limit schedule_tolerance port_interfaces port_tolerance
   set failures 0
   set seen {}
   set verdicts {}
@@ -51,6 +61,23 @@ proc judge {lines corners} {
         lappend verdicts [list $passed [format "members   %-5s %-14s %d pins on the %s tree, %d listed in the constraints, %d in both" $corner $group $tree $clock $listed $both]]
         dict set seen members,$corner,$group $fields
       }
+      ports {
+        lassign $fields - corner interface registers mean
+        if {$reference eq "none"} {
+          set passed [expr {$registers > 0}]
+          set limit reported
+        } elseif {![dict exists $reference $corner,$interface]} {
+          set passed 0
+          set limit "no row in the reference"
+        } else {
+          set planned [lindex [dict get $reference $corner,$interface] 1]
+          set within [expr {abs($mean - $planned) <= $port_tolerance}]
+          set passed [expr {$registers > 0 && $within}]
+          set limit [format "reference %.1f ps, %s %.0f ps" $planned [expr {$within ? "within" : "outside"}] $port_tolerance]
+        }
+        lappend verdicts [list $passed [format "ports     %-5s %-5s %4d registers, mean %.1f ps, %s" $corner $interface $registers $mean $limit]]
+        dict set seen ports,$corner,$interface $fields
+      }
       pins {
         dict set seen pins,[lindex $fields 1],[lindex $fields 2] [lrange $fields 3 end]
       }
@@ -62,6 +89,7 @@ proc judge {lines corners} {
   foreach group [dict keys $clock_groups] {
     if {![dict exists $group_reasons $group]} { lappend verdicts [list 0 "reason $group: missing"] }
   }
+  if {$reference ne "none" && [dict exists $reference unread]} { lappend verdicts [list 0 "reference: [dict get $reference unread]"] }
   foreach corner $corners {
     foreach clock $domains {
       foreach kind {insertion skew} {
@@ -72,6 +100,9 @@ proc judge {lines corners} {
       foreach kind {schedule members pins} {
         if {![dict exists $seen $kind,$corner,$group]} { lappend verdicts [list 0 "$kind $corner $group: missing"] }
       }
+    }
+    foreach interface $port_interfaces {
+      if {![dict exists $seen ports,$corner,$interface]} { lappend verdicts [list 0 "ports $corner $interface: missing"] }
     }
     if {![dict exists $seen layout,$corner]} { lappend verdicts [list 0 "layout $corner: missing"] }
   }
@@ -125,8 +156,8 @@ proc list_table {title widths header rows} {
   return $text
 }
 
-proc write_table {file seen} {
-  global domains clock_groups group_reasons schedule_tolerance
+proc write_table {file seen reference} {
+  global domains clock_groups group_reasons schedule_tolerance port_interfaces
   lassign [dict get $seen layout,slow] commit def def_sum spef spef_sum
   if {$commit eq "none"} { error "no commit matches the sources of the layout" }
   set extraction [expr {$spef eq "-" ? "parasitics estimated from the placement" : "its extraction ``$spef`` (SHA-256 ``[string range $spef_sum 0 15]``)"}]
@@ -135,7 +166,18 @@ proc write_table {file seen} {
     and FF (``fast``). Arrivals are taken midway between the early and the late edge at each clock pin. A group's\
     offsets are counted from the mean arrival of its clock's registers, and its members are the register-file clock\
     pins on its clock's tree, as the tree stage finds them, which the report checks against the constraints' list\
-    of the group. Insertion is the late edge at the registers, and skew the spread of their arrivals."
+    of the group. Insertion is the late edge at the registers, and skew the spread of their arrivals. An interface's\
+    port registers are the registers that its input ports reach and those that reach its output ports, with no\
+    register between; the register files are left out."
+  if {$reference ne "none"} {
+    set layouts [lsort -unique [lmap corner {slow fast} {
+      if {![dict exists $reference layout,$corner]} continue
+      lassign [dict get $reference layout,$corner] commit def
+      expr {$commit eq "none" ? "``$def``" : "``$def`` of commit ``$commit``"}
+    }]]
+    set layouts [expr {[llength $layouts] ? [join $layouts " and "] : "named"}]
+    append words " The reference means are those of the layout $layouts."
+  }
   set text ""
   set line ""
   foreach word [regexp -inline -all {\S+} $words] {
@@ -182,10 +224,46 @@ proc write_table {file seen} {
     lappend clocks $row
   }
   append text [list_table "Clock insertion and skew at the registers, ps" "12 10 10 16 8 10 16 8" \
-    {Clock Registers {SS mean} {SS range} {SS skew} {FF mean} {FF range} {FF skew}} $clocks]
+    {Clock Registers {SS mean} {SS range} {SS skew} {FF mean} {FF range} {FF skew}} $clocks]\n
+
+  set ports {}
+  foreach interface $port_interfaces {
+    set row [list "``$interface*``" [lindex [dict get $seen ports,slow,$interface] 3]]
+    foreach corner {slow fast} { lappend row [format "%.1f" [lindex [dict get $seen ports,$corner,$interface] 4]] }
+    if {$reference ne "none"} {
+      foreach corner {slow fast} {
+        lappend row [expr {[dict exists $reference $corner,$interface] ? [format "%.1f" [lindex [dict get $reference $corner,$interface] 1]] : "none"}]
+      }
+    }
+    lappend ports $row
+  }
+  if {$reference ne "none"} {
+    append text [list_table "Mean clock arrival at the port registers, ps" "14 12 12 12 12 12" \
+      {Interface Registers {SS mean} {FF mean} {SS reference} {FF reference}} $ports]
+  } else {
+    append text [list_table "Mean clock arrival at the port registers, ps" "16 14 14 14" \
+      {Interface Registers {SS mean} {FF mean}} $ports]
+  }
   set out [open $file w]
   puts -nonewline $out $text
   close $out
+}
+
+# the ports and layout rows of reports written before for another layout
+proc port_reference {names} {
+  set reference {}
+  foreach name $names {
+    set file [open $name]
+    foreach line [split [read $file] \n] {
+      set fields [regexp -inline -all {\S+} $line]
+      switch -- [lindex $fields 0] {
+        ports { dict set reference [lindex $fields 1],[lindex $fields 2] [lrange $fields 3 4] }
+        layout { dict set reference layout,[lindex $fields 1] [lrange $fields 2 end] }
+      }
+    }
+    close $file
+  }
+  return $reference
 }
 
 if {[info exists ::env(CHECK_REPORT)]} {
@@ -195,8 +273,14 @@ if {[info exists ::env(CHECK_REPORT)]} {
     lappend lines {*}[split [read $file] \n]
     close $file
   }
-  lassign [judge $lines {slow fast}] failures seen
-  if {[info exists ::env(CHECK_TABLE)] && ![catch { write_table $::env(CHECK_TABLE) $seen } message]} {
+  set reference none
+  if {[info exists ::env(CHECK_PORT_REFERENCE)] && [llength $::env(CHECK_PORT_REFERENCE)]
+      && [catch { port_reference $::env(CHECK_PORT_REFERENCE) } reference]} {
+    # a reference that cannot be read fails, and so does every port row, rather than being reported
+    set reference [list unread $reference]
+  }
+  lassign [judge $lines {slow fast} $reference] failures seen
+  if {[info exists ::env(CHECK_TABLE)] && ![catch { write_table $::env(CHECK_TABLE) $seen $reference } message]} {
     puts "table written to $::env(CHECK_TABLE)"
   } elseif {[info exists ::env(CHECK_TABLE)]} {
     puts "FAIL table: $message"
@@ -285,6 +369,38 @@ foreach clock $domains {
       [tcl::mathfunc::min {*}$late] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::max {*}$late]]
     lappend rows [format "skew %s %s %.1f" $corner $clock [expr {[tcl::mathfunc::max {*}$middle] - [tcl::mathfunc::min {*}$middle]}]]
   }
+}
+
+# An interface's port registers, on the timing graph of the functional mode: those whose data input one of its
+# input ports reaches and those that reach one of its output ports, no register between. The register files are
+# left out, and the scan ports belong to no interface.
+set port_registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match fakeregfile* [get_property $cell ref_name]]} continue
+  dict set port_registers [get_full_name $cell] $pin
+}
+set data_pins {}
+foreach pin [all_registers -edge_triggered -data_pins] { dict set data_pins [get_full_name $pin] 1 }
+foreach interface $port_interfaces {
+  set inputs [get_ports -quiet "$interface*" -filter "direction == input"]
+  set outputs [get_ports -quiet "$interface*" -filter "direction == output"]
+  set reached {}
+  if {[llength $inputs]} {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+      if {[dict exists $data_pins [get_full_name $pin]]} { lappend reached $pin }
+    }
+  }
+  if {[llength $outputs]} { lappend reached {*}[get_fanin -to $outputs -startpoints_only -flat] }
+  set clock_pins {}
+  foreach pin $reached {
+    if {[get_property $pin is_port]} continue
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $port_registers $cell]} { dict set clock_pins $cell [dict get $port_registers $cell] }
+  }
+  set middle [lmap pin [dict values $clock_pins] { arrival $pin }]
+  lappend rows [format "ports %s %s %d %.1f" $corner $interface [llength $middle] \
+    [expr {[tcl::mathop::+ 0.0 {*}$middle] / max(1, [llength $middle])}]]
 }
 
 # register-file clock pins behind a clock's mux, through the tree's buffers
