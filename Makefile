@@ -42,8 +42,8 @@ flow: eco
 # so a stage is redone for new content and never for a new date alone.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # the ECO's folder takes its layout from the ECO stage, and only the later rules below
@@ -125,11 +125,15 @@ $(BUILD)/final/mps.gds: $(BUILD)/final/gds.sha256
 model:
 	model/run.sh
 
+# the level's sign-off configuration, and a tag that keeps each level's runs apart
+SIGNOFF_CONFIG ?= signoff/mps.toml
+SIGNOFF_TAG ?=
+
 sim:
-	signoff run signoff/mps.toml --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench$(SIGNOFF_TAG)
 
 signoff-early: $(BUILD)/place/mps.def
-	signoff run signoff/mps.toml --early $< --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-early$(SIGNOFF_TAG)
 
 check-floorplan: $(BUILD)/place/mps.def
 	@CHECK_DEF=$(BUILD)/pdn/mps.def CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/pdn/check.log; \
@@ -206,7 +210,7 @@ report-selftest:
 	@grep -h '^FAIL' $(BUILD)/selftest/clock_report.log $(BUILD)/selftest/cell_report.log
 
 signoff-routed: $(BUILD)/eco/mps.def
-	signoff run signoff/mps.toml -j 4 --only slack,electrical,clocks --out build/signoff-pd
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out build/signoff-pd$(SIGNOFF_TAG)
 
 picture-routed: $(BUILD)/eco/mps.def
 	CHECK_DEF=$< PICTURE=$(BUILD)/eco/mps_routed.png $(OPENROAD) scripts/layout_picture.tcl > $(BUILD)/eco/picture.log
@@ -217,7 +221,7 @@ picture: $(BUILD)/place/mps.def
 	convert $(BUILD)/place/mps_placed.png -resize 1400x -colors 64 runs/mps_placed.png
 
 signoff-function:
-	signoff run signoff/mps.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function$(SIGNOFF_TAG)
 
 # every bench test from all ones and from random start states, with every assertion on
 start-states:

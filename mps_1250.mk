@@ -8,7 +8,8 @@ GRADE_PATCH := $(wildcard mps_1250/rtl.patch)
 GRADE_RTL := $(RTL:rtl/%=$(GRADE)/rtl/%)
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) DESIGN=$(GRADE)/design.json SETTINGS=$(GRADE_SETTINGS) \
   LEVEL_CONSTRAINTS="$(GRADE_CONSTRAINTS)" SYNTH_SDC=mps_1250/constraints/mps_func.sdc SYNTH_RTL="$(GRADE_RTL)" \
-  FLOORPLAN_REFERENCE=$(BASE)/floorplan/mps.def SCHEDULE_TABLE=$(GRADE)/skew_schedule.rst
+  FLOORPLAN_REFERENCE=$(BASE)/floorplan/mps.def SCHEDULE_TABLE=$(GRADE)/skew_schedule.rst \
+  SIGNOFF_CONFIG=signoff/mps_1250.toml SIGNOFF_TAG=-mps_1250
 
 # the copy: ECO 1's patched sources and bench, then the grade's patch; its design description has the copy's
 # paths and the grade's periods
@@ -31,6 +32,8 @@ $(GRADE)/design.json: $(GRADE)/rtl/inputs.sha256 $(ECO1)/design.json
 
 $(GRADE_RTL): $(GRADE)/design.json
 
-# any base target in the grade's folder, such as mps_1250-place or mps_1250-check-route
-mps_1250-%: $(GRADE)/design.json $(BASE)/floorplan/mps.odb FORCE
+# Any base target in the grade's folder, such as mps_1250-place or mps_1250-check-route. CI builds the copy
+# and the block's floorplan first and empties GRADE_INPUTS, so that the grade's flow runs beside the block's.
+GRADE_INPUTS ?= $(GRADE)/design.json $(BASE)/floorplan/mps.odb
+mps_1250-%: $(GRADE_INPUTS) FORCE
 	$(GRADE_MAKE) $*

@@ -40,7 +40,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * ($used - $taps) / $core_area}]
-if {$stage eq "floorplan"} {
+if {$stage eq "floorplan" && [info exists utilization_limit]} {
+  report utilization [expr {$utilization <= $utilization_limit}] \
+    [format "%.1f%% of %.0f um2 without taps in the fixed outline, at most %.0f%%" $utilization $core_area $utilization_limit]
+} elseif {$stage eq "floorplan"} {
   report utilization [expr {abs($utilization - 100 * $core_utilization) <= 1.0}] \
     [format "%.1f%% of %.0f um2 without taps, planned %.0f%%" $utilization $core_area [expr {100 * $core_utilization}]]
 } else {

@@ -3,9 +3,19 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-steps=(
+# Each group runs its steps in order and the groups run side by side. Every layout stage runs at four threads,
+# so the block's and the grade's flows take eight cores together and the benches the rest.
+prepare="make floorplan build/mps_eco1/design.json build/mps_1250/design.json"
+function_steps=(
   "function:make signoff-function"
   "start-states:make start-states"
+  "eco1-function:make eco1-signoff-function"
+  "mps_1250-function:make mps_1250-signoff-function GRADE_INPUTS="
+  "equivalence-selftest:make equivalence-selftest"
+  "report-selftest:make report-selftest"
+  "floorplan-selftest:make check-floorplan-selftest"
+)
+block_steps=(
   "flow:make flow"
   "early:make signoff-early"
   "equivalence:make equivalence"
@@ -13,39 +23,65 @@ steps=(
   "xcheck:make xcheck"
   "floorplan:make check-floorplan"
   "route:make check-route"
-  "floorplan-selftest:make check-floorplan-selftest"
   "route-selftest:make check-route-selftest"
-  "equivalence-selftest:make equivalence-selftest"
   "scan-shift-selftest:make scan-shift-selftest"
   "xcheck-selftest:make xcheck-selftest"
-  "report-selftest:make report-selftest"
-  "eco1-function:make eco1-signoff-function"
   "eco1-flow:make eco1"
   "eco1-route:make eco1-route"
   "eco1-equivalence:make eco1-equivalence"
 )
+grade_steps=(
+  "mps_1250-flow:make mps_1250-flow GRADE_INPUTS="
+  "mps_1250-early:make mps_1250-signoff-early GRADE_INPUTS="
+  "mps_1250-floorplan:make mps_1250-check-floorplan GRADE_INPUTS="
+  "mps_1250-route:make mps_1250-check-route GRADE_INPUTS="
+  "mps_1250-equivalence:make mps_1250-equivalence GRADE_INPUTS="
+)
+
+mkdir -p build/ci
+rm -f build/ci/*.result
+
+run_steps() {
+  local entry name command start
+  for entry in "$@"; do
+    name="${entry%%:*}"
+    command="${entry#*:}"
+    start=$(date +%s)
+    if $command > "build/ci/$name.log" 2>&1; then
+      echo "PASS $name ($(( $(date +%s) - start )) s)" | tee "build/ci/$name.result"
+    else
+      echo "FAIL $name ($(( $(date +%s) - start )) s)" | tee "build/ci/$name.result"
+    fi
+  done
+}
+
+start=$(date +%s)
+echo "=== prepare: $prepare"
+if ! $prepare > build/ci/prepare.log 2>&1; then
+  tail -n 40 build/ci/prepare.log
+  echo "FAIL prepare"
+  exit 1
+fi
+run_steps "${function_steps[@]}" &
+run_steps "${block_steps[@]}" &
+run_steps "${grade_steps[@]}" &
+wait
 
 passed=0
 failed=0
 failures=""
-mkdir -p build/ci
-
-for entry in "${steps[@]}"; do
+for entry in "${function_steps[@]}" "${block_steps[@]}" "${grade_steps[@]}"; do
   name="${entry%%:*}"
-  command="${entry#*:}"
-  echo "=== $name: $command"
-  start=$(date +%s)
-  if $command > "build/ci/$name.log" 2>&1; then
+  if grep -q '^PASS' "build/ci/$name.result" 2>/dev/null; then
     passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "FAIL $name ($(( $(date +%s) - start )) s); last lines of build/ci/$name.log:"
+    echo "=== $name failed; last lines of build/ci/$name.log:"
     tail -n 40 "build/ci/$name.log"
   fi
 done
 
 [ -n "$failures" ] && echo "failed steps:$failures"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $(( $(date +%s) - start )) s"
 [ "$failed" -eq 0 ]
