@@ -1,4 +1,4 @@
-# scan chains as stitched, through the buffers and inverters that hold repair put on them
+# scan chains as stitched, through the buffers and inverters that repair puts on them, clock inverters too
 proc chain_loads {net} {
   set found {}
   set pending [list [list $net 0]]
@@ -13,9 +13,9 @@ proc chain_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $inverted]
-      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName] -> kind]} {
         set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} { lappend pending [list $output [expr {$inverted ^ ($kind eq "INV")}]] }
+        if {$output ne "NULL"} { lappend pending [list $output [expr {$inverted ^ ($kind in {INV CKINV})}]] }
       }
     }
   }

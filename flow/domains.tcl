@@ -40,7 +40,7 @@ proc register_domain {inst} {
 }
 
 proc is_repeater {inst} {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 # A synchronizer's first stage samples a register of another domain, or an asynchronous input, through buffers and inverters only.
