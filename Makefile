@@ -230,13 +230,16 @@ start-states:
 ci:
 	scripts/ci.sh
 
-# the whole sign-off: the block and ECO 1 from a clean build to GDS, the command on each, then the project's own checks
-signoff: all eco1-final
+# the whole sign-off: the block, ECO 1 and the speed grade from a clean build to GDS, the command on each, then the
+# project's own checks
+signoff: all eco1-final mps_1250-final
 	signoff run signoff/mps.toml --record --out build/signoff/mps; \
 	status=$$?; \
 	$(MAKE) cell-report clock-report scan-shift xcheck equivalence check-floorplan check-route start-states || status=1; \
 	signoff run signoff/mps_eco1.toml --record --out build/signoff/mps_eco1 || status=1; \
 	$(MAKE) eco1-checks eco1-bench-unpatched || status=1; \
+	signoff run signoff/mps_1250.toml --record --out build/signoff/mps_1250 || status=1; \
+	$(MAKE) mps_1250-checks || status=1; \
 	exit $$status
 include handoff.mk
 include eco1.mk

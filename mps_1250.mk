@@ -37,3 +37,16 @@ $(GRADE_RTL): $(GRADE)/design.json
 GRADE_INPUTS ?= $(GRADE)/design.json $(BASE)/floorplan/mps.odb
 mps_1250-%: $(GRADE_INPUTS) FORCE
 	$(GRADE_MAKE) $*
+
+# the project's checks of the grade's layout; the port registers' clock arrivals are judged against release 1.2's
+GRADE_PORT_REFERENCE := $(ECO1)/eco/clocks_slow.rpt $(ECO1)/eco/clocks_fast.rpt
+
+$(GRADE_PORT_REFERENCE) &: $(ECO1)/eco/mps.def
+	$(ECO1_MAKE) SCHEDULE_TABLE=$(ECO1)/skew_schedule.rst clock-report
+
+.PHONY: mps_1250-checks
+mps_1250-checks: $(GRADE_INPUTS) $(GRADE_PORT_REFERENCE)
+	@status=0; \
+	$(GRADE_MAKE) PORT_REFERENCE="$(GRADE_PORT_REFERENCE)" cell-report clock-report || status=1; \
+	for check in check-floorplan check-route scan-shift xcheck equivalence; do $(GRADE_MAKE) $$check || status=1; done; \
+	exit $$status
