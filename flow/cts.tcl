@@ -164,22 +164,61 @@ proc split_gates {sinks} {
 }
 
 # a local tree under a tap: leaves over the free registers, and branches over the leaves and the clock gates
+# Port registers that a level names, and the clock gates that clock only them, take a branch of their own on the
+# tap, which is padded to their interface's offset below.
+proc direct_sink {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} { return [dict exists $::direct_registers [$inst getName]] }
+  set registers [loads [[$inst findITerm GCLK] getNet]]
+  foreach register $registers {
+    if {![dict exists $::direct_registers [[$register getInst] getName]]} { return 0 }
+  }
+  expr {[llength $registers] > 0}
+}
 proc local_tree {prefix driver sinks} {
-  set free {}
-  set gates {}
+  foreach kind {free gates direct_free direct_gates} { set $kind {} }
   foreach iterm $sinks {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates [sink_item $iterm]
-    } else {
-      lappend free [sink_item $iterm]
-    }
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "free"}]
+    if {[direct_sink $iterm]} { set kind direct_$kind }
+    lappend $kind [sink_item $iterm]
   }
   set leaves [expr {[llength $free] ? [buffer_level ${prefix}_leaf $::leaf_buffer $free $::leaf_size $::leaf_span] : {}}]
   set items [concat $leaves $gates]
   for {set level 0} {[llength $items] > $::tap_fanout} {incr level} {
     set items [buffer_level ${prefix}_branch$level $::branch_buffer $items $::branch_size [expr {($level + 1) * $::branch_span}]]
   }
+  set port_items $direct_gates
+  if {[llength $direct_free]} {
+    lappend port_items {*}[buffer_level ${prefix}_leaf_port $::leaf_buffer $direct_free $::leaf_size $::leaf_span]
+  }
+  if {[llength $port_items]} {
+    set branch [lindex [buffer_level ${prefix}_branch_port $::branch_buffer $port_items [llength $port_items] 1e9] 0]
+    lappend ::port_branches [[lindex $branch 2] getInst]
+    lappend items $branch
+  }
   foreach item $items { [lindex $item 2] connect $driver }
+}
+
+# the port registers of the interfaces that a level names, each with its interface's offset
+set direct_registers {}
+set port_branches {}
+if {[info exists port_register_offsets]} {
+  set data_pins {}
+  foreach pin [all_registers -edge_triggered -data_pins] { dict set data_pins [get_full_name $pin] 1 }
+  foreach {prefix shift} $port_register_offsets {
+    set reached {}
+    foreach pin [get_fanout -from [get_ports -filter "direction == input" $prefix*] -endpoints_only -flat] {
+      if {[dict exists $data_pins [get_full_name $pin]]} { lappend reached $pin }
+    }
+    lappend reached {*}[get_fanin -to [get_ports -filter "direction == output" $prefix*] -startpoints_only -flat]
+    set count [dict size $direct_registers]
+    foreach pin $reached {
+      if {[get_property $pin is_port]} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {![[$inst getMaster] isBlock]} { dict set direct_registers [$inst getName] $shift }
+    }
+    puts [format "%s port registers with branches of their own: %d" $prefix [expr {[dict size $direct_registers] - $count}]]
+  }
 }
 
 # muxes and clock gates on the tree's threshold
@@ -193,12 +232,14 @@ foreach inst [$block getInsts] {
 
 # trunks: a repeated M6 line from the west edge, with a tap buffer every tap pitch
 # Each register and clock gate hangs on the tap of its column; macro clock pins get a branch of their own.
+# A level can move a trunk off the middle row, so that the two trunks do not compete for its M6 tracks.
 set segments [expr {max(1, round($core_width / $trunk_repeater_pitch))}]
 set segment_width [expr {$core_width / $segments}]
 set taps [expr {max(1, round($core_width / $tap_pitch))}]
 set tap_width [expr {$core_width / $taps}]
 set trunk_nets {}
 foreach clock $trunk_clocks {
+  set trunk_y [expr {$middle_y + ([info exists trunk_offsets] && [dict exists $trunk_offsets $clock] ? [dict get $trunk_offsets $clock] : 0.0)}]
   set mux [$block findInst [dict get $clock_muxes $clock]]
   set source [[$mux findITerm Y] getNet]
   set sinks [split_gates [loads $source]]
@@ -209,7 +250,7 @@ foreach clock $trunk_clocks {
     set x [expr {$segment == 0 ? [center_x $mux] + 1.0 : $core_x0 + $segment * $segment_width}]
     set out [odb::dbNet_create $block ${clock}_trunk_${segment}_net]
     $out setSigType CLOCK
-    add_buffer ${clock}_trunk_$segment $trunk_buffer [free_x $x $middle_y] $middle_y $net $out
+    add_buffer ${clock}_trunk_$segment $trunk_buffer [free_x $x $trunk_y] $trunk_y $net $out
     lappend trunk($clock) $out
     lappend trunk_nets $out
     set net $out
@@ -220,7 +261,7 @@ foreach clock $trunk_clocks {
     set feed [lindex $trunk($clock) [expr {min($segments - 1, int(($x - $core_x0) / $segment_width))}]]
     set out [odb::dbNet_create $block ${clock}_tap_${tap}_net]
     $out setSigType CLOCK
-    set head($clock,$tap) [add_buffer ${clock}_tap_$tap $tap_buffer [free_x $x $middle_y] $middle_y $feed $out]
+    set head($clock,$tap) [add_buffer ${clock}_tap_$tap $tap_buffer [free_x $x $trunk_y] $trunk_y $feed $out]
     set tap_sinks($clock,$tap) {}
   }
 
@@ -389,8 +430,31 @@ foreach clock $trunk_clocks {
   set register_mean($clock) [mean_arrival $registers($clock)]
 }
 
-# Leaves and clock gates whose registers stand far from their clock's mean take the size that brings
-# them nearest; the rest keep theirs.
+# each port branch to its offset from its clock's registers, by pads and then its own size
+if {[llength $port_branches]} {
+  foreach branch $port_branches {
+    regexp {^(.*_clk)_} [$branch getName] - clock
+    set key port,[$branch getName]
+    set head($clock,$key) $branch
+    set drive($clock,$key) $branch
+    set port_pins [register_pins [[$branch findITerm Y] getNet]]
+    set port_offset($branch) [dict get $direct_registers [lindex [split [lindex $port_pins 0] /] 0]]
+    set pads($clock,$key) [pad $clock $key $port_pins [expr {$register_mean($clock) + $port_offset($branch)}]]
+  }
+  legalize
+  foreach branch $port_branches {
+    regexp {^(.*_clk)_} [$branch getName] - clock
+    set key port,[$branch getName]
+    set port_pins [register_pins [[$branch findITerm Y] getNet]]
+    lassign [trim $clock $key $port_pins [expr {$register_mean($clock) + $port_offset($branch)}] $tap_sizes] size arrival
+    puts [format "%s: %d port registers, %d pads, %s, offset %.1f ps as estimated" [$branch getName] [llength $port_pins] \
+      $pads($clock,$key) $size [expr {$arrival - $register_mean($clock)}]]
+  }
+  legalize
+}
+
+# Leaves and clock gates whose registers stand far from their clock's mean, or from their port branch's
+# offset from it, take the size that brings them nearest; the rest keep theirs.
 proc driver_of {pin} {
   set net [[[$::block findInst [lindex [split $pin /] 0]] findITerm [lindex [split $pin /] end]] getNet]
   foreach iterm [$net getITerms] {
@@ -404,13 +468,15 @@ foreach clock $trunk_clocks {
   set trimmed 0
   foreach driver [array names driven] {
     set arrival [mean_arrival $driven($driver)]
-    if {abs($arrival - $mean) <= $leaf_window} continue
+    set register [lindex [split [lindex $driven($driver) 0] /] 0]
+    set goal [expr {$mean + ([dict exists $direct_registers $register] ? [dict get $direct_registers $register] : 0.0)}]
+    if {abs($arrival - $goal) <= $leaf_window} continue
     set family [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_sizes : $leaf_sizes}]
-    set best [list [expr {abs($arrival - $mean)}] [[$driver getMaster] getName]]
+    set best [list [expr {abs($arrival - $goal)}] [[$driver getMaster] getName]]
     foreach size $family {
       $driver swapMaster [$db findMaster $size]
       set trial [mean_arrival $driven($driver)]
-      if {abs($trial - $mean) < [lindex $best 0]} { set best [list [expr {abs($trial - $mean)}] $size] }
+      if {abs($trial - $goal) < [lindex $best 0]} { set best [list [expr {abs($trial - $goal)}] $size] }
     }
     $driver swapMaster [$db findMaster [lindex $best 1]]
     incr trimmed
@@ -423,7 +489,8 @@ legalize
 # A pad takes load off the trunk and moves the mean, so the pads are counted again until they stand.
 # Sizes can delay a pin more than they can speed it, so the pads leave it a little early.
 foreach clock $trunk_clocks {
-  set offset($clock) [expr {[lindex [dict values [dict filter $clock_groups script {group plan} { expr {[lindex $plan 0] eq $clock} }]] 0 1] + $macro_offset_allowance}]
+  set allowance [expr {[info exists macro_offset_allowances] && [dict exists $macro_offset_allowances $clock] ? [dict get $macro_offset_allowances $clock] : $macro_offset_allowance}]
+  set offset($clock) [expr {[lindex [dict values [dict filter $clock_groups script {group plan} { expr {[lindex $plan 0] eq $clock} }]] 0 1] + $allowance}]
   foreach key [array names head $clock,sram,*] {
     set key [join [lrange [split $key ,] 1 end] ,]
     set branch_pins($clock,$key) [register_pins [[$head($clock,$key) findITerm Y] getNet]]
