@@ -10,9 +10,10 @@ import argparse
 import collections
 import csv
 import math
+import re
 import sys
 
-PAIRS = ["core", "cfg", "cfg to core", "core to cfg", "ports", "crossings"]
+PAIRS = ["core", "cfg", "cfg to core", "core to cfg", "ports hfi_", "ports dlog_", "ports strm_", "ports csr_", "ports scan_", "crossings", "resets"]
 
 
 def list_table(title, widths, header, rows):
@@ -21,6 +22,10 @@ def list_table(title, widths, header, rows):
         for index, cell in enumerate(row):
             lines.append(("   * - " if index == 0 else "     - ") + str(cell))
     return "\n".join(lines) + "\n"
+
+
+def literal(pair):
+    return re.sub(r"\b(\w+_)(?=\s|$)", r"``\1``", pair)
 
 
 def main():
@@ -72,7 +77,7 @@ def main():
         slacks = by_pair.get(pair, [])
         if not slacks:
             continue
-        rows.append([pair, len(slacks), sum(s < 0 for s in slacks), sum(0 <= s < 51 for s in slacks), f"{min(slacks):.1f}"])
+        rows.append([literal(pair), len(slacks), sum(s < 0 for s in slacks), sum(0 <= s < 51 for s in slacks), f"{min(slacks):.1f}"])
     text += list_table(f"Endpoints by clock pair{title}", [16, 12, 10, 12, 12],
                        ["Clock pair", "Endpoints", "Failing", "0 to 51 ps", "Worst, ps"], rows) + "\n"
 
@@ -83,7 +88,7 @@ def main():
     rows = []
     for (pair, start, end), members in sorted(classes.items(), key=lambda item: min(r["slack"] for r in item[1])):
         worst = min(members, key=lambda r: r["slack"])
-        rows.append([pair, f"``{start}``", f"``{end}``", len(members), f"{worst['slack']:.1f}",
+        rows.append([literal(pair), f"``{start}``", f"``{end}``", len(members), f"{worst['slack']:.1f}",
                      max(int(r["depth"]) for r in members), f"{max(float(r['wire_um']) for r in members):.0f}"])
     if rows:
         text += list_table(f"Listed endpoints by path class{title}", [10, 30, 30, 8, 8, 8, 8],
@@ -92,7 +97,7 @@ def main():
     # worst paths
     rows = []
     for row in sorted(paths, key=lambda r: r["slack"])[:args.worst]:
-        rows.append([f"{row['slack']:.1f}", row["pair"], f"``{row['start']}``", f"``{row['end']}``", row["depth"],
+        rows.append([f"{row['slack']:.1f}", literal(row["pair"]), f"``{row['start']}``", f"``{row['end']}``", row["depth"],
                      f"{float(row['wire_um']):.0f}", row["cell_ps"], row["net_ps"]])
     if rows:
         text += list_table(f"Worst paths{title}", [8, 8, 28, 28, 7, 7, 7, 7],

@@ -64,7 +64,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpo
 
   # clock pair
   if {[string first / $start] < 0 || [string first / $end] < 0} {
-    set pair ports
+    set port [expr {[string first / $start] < 0 ? $start : $end}]
+    set pair [expr {[string match *_rst_n $port] ? "resets" : "ports [unit [register_name $port]]"}]
   } elseif {"$launch,$capture" in $asynchronous || $launch eq ""} {
     set pair crossings
   } elseif {$launch eq $capture} {
