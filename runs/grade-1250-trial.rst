@@ -7,8 +7,8 @@ flow on release 1.2's floorplan: the same core of 291.006 x 71.28 um, macro row 
 with every pin copied from the block's floorplan. No closure means had been applied. The figures
 are from commit ``b6149f0``, whose placed layout (DEF SHA-256 ``e9d91b178d9b3c38``) equals the
 first trial's at ``a23f125``. The tables are written by ``scripts/path_classes.py`` from the rows of
-``scripts/path_classes.tcl``, at SS, with the placement's parasitic estimate and ideal clocks, as
-the placement stage times the design.
+``scripts/path_classes.tcl`` as they stand at commit ``cac6829``, at SS, with the placement's
+parasitic estimate and ideal clocks, as the placement stage times the design.
 
 Size
 ----
