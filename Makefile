@@ -72,7 +72,7 @@ $(BUILD)/scan/inputs.sha256: $(BUILD)/pdn/mps.odb flow/config.tcl $(SETTINGS) fl
 $(BUILD)/scan/mps.odb: $(BUILD)/scan/inputs.sha256
 	$(call layout_stage,flow/scan.tcl,$(@D)/scan.log)
 
-$(BUILD)/place/inputs.sha256: $(BUILD)/scan/mps.odb flow/config.tcl $(SETTINGS) flow/place.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/place/inputs.sha256: $(BUILD)/scan/mps.odb flow/config.tcl $(SETTINGS) flow/place.tcl tools/near_critical.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(BUILD)/place/mps.odb: $(BUILD)/place/inputs.sha256
@@ -80,13 +80,13 @@ $(BUILD)/place/mps.odb: $(BUILD)/place/inputs.sha256
 
 $(BUILD)/place/mps.def: $(BUILD)/place/mps.odb
 
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/mps.odb flow/config.tcl $(SETTINGS) flow/cts.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/mps.odb flow/config.tcl $(SETTINGS) flow/cts.tcl tools/near_critical.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(BUILD)/cts/mps.odb: $(BUILD)/cts/inputs.sha256
 	$(call layout_stage,flow/cts.tcl,$(@D)/cts.log)
 
-$(BUILD)/route/inputs.sha256: $(BUILD)/cts/mps.odb flow/config.tcl $(SETTINGS) flow/route.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/mps.odb flow/config.tcl $(SETTINGS) flow/route.tcl tools/near_critical.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(BUILD)/route/mps.odb: $(BUILD)/route/inputs.sha256

@@ -583,7 +583,8 @@ report_clock_latency -digits 1 > $cts_dir/latency.rpt
 report_clock_skew -digits 1 > $cts_dir/skew.rpt
 report_checks -path_delay max -group_path_count $report_paths -fields {fanout capacitance slew} -digits 1 > $cts_dir/setup.rpt
 report_checks -path_delay min -group_path_count $report_paths -digits 1 > $cts_dir/hold.rpt
-report_failing_paths -format tsv -slack_max $near_critical -file $cts_dir/near_critical.tsv
+source tools/near_critical.tcl
+report_near_critical $cts_dir/near_critical.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $cts_dir/electrical.rpt
 report_worst_slack -max
 report_worst_slack -min

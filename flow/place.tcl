@@ -24,7 +24,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count $report_paths -fields {fanout capacitance slew} -digits 1 > $place_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $place_dir/hold.rpt
 report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 > $place_dir/setup_misses.rpt
-report_failing_paths -format tsv -slack_max $near_critical -file $place_dir/near_critical.tsv
+source tools/near_critical.tcl
+report_near_critical $place_dir/near_critical.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $place_dir/electrical.rpt
 report_wns
 report_tns

@@ -56,7 +56,8 @@ extract_parasitics -for_timing
 write_spef $route_dir/mps.spef
 report_checks -path_delay max -group_path_count $report_paths -fields {fanout capacitance slew} -digits 1 > $route_dir/setup.rpt
 report_checks -path_delay min -group_path_count $report_paths -digits 1 > $route_dir/hold.rpt
-report_failing_paths -format tsv -slack_max $near_critical -file $route_dir/near_critical.tsv
+source tools/near_critical.tcl
+report_near_critical $route_dir/near_critical.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $route_dir/electrical.rpt
 report_worst_slack -max
 report_worst_slack -min
