@@ -50,3 +50,9 @@ mps_1250-checks: $(GRADE_INPUTS) $(GRADE_PORT_REFERENCE)
 	$(GRADE_MAKE) PORT_REFERENCE="$(GRADE_PORT_REFERENCE)" cell-report clock-report || status=1; \
 	for check in check-floorplan check-route scan-shift xcheck equivalence; do $(GRADE_MAKE) $$check || status=1; done; \
 	exit $$status
+
+# the grade's routed layout, for the run record
+.PHONY: mps_1250-picture
+mps_1250-picture: $(GRADE)/eco/mps.def
+	CHECK_DEF=$< PICTURE=$(GRADE)/eco/mps_routed.png $(OPENROAD) scripts/layout_picture.tcl > $(GRADE)/eco/picture.log
+	convert $(GRADE)/eco/mps_routed.png -resize 1400x -colors 64 runs/mps_1250_routed.png
