@@ -583,3 +583,62 @@ verdict lines and fail on the released RTL (``make eco1-bench-unpatched``).
      - None needed in the design or the chapter, which counts a read from the
        rise of hfi_arvalid. The bench gained the case that was missing.
      - +test=reset_net, offered_read_discarded
+
+Speed grade 1250
+----------------
+
+The plan for the speed grade (level ``mps_1250``, Specification, section Speed grade 1250) was
+reviewed once after release 1.2, by a review that had no part in it, given the requirements, the
+plan and the grade's limits against the block's. It worked cases through them and found S-1 to
+S-6, whose fixes stand in the grade's limits and plan. Each row names the run or check that covers
+it, and the grade's run record gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The limits did not fix the corner of the static-drop check, so the drop could be judged at
+       the typical corner, about 1.23 times lower than at SS, while the grade adds current
+       (1.6 mW a macro, more clock and logic power, more super-low-threshold leakage).
+     - serious
+     - The grade's limits judge the drop at SS.
+     - Sign-off ir on the grade's layout, at SS.
+   * - S-2
+     - The chip's tree is balanced to release 1.2's clock arrival. A rebuilt tree that arrives
+       early or late moves the port paths and the neighbours' hold at the chip, while block
+       sign-off, which times ports from the block's own mean arrival, passes.
+     - serious
+     - The mean clock arrival at each interface's port registers stays within 10 ps of release
+       1.2's at SS and FF, and the Integration notes give both grades' figures.
+     - The clock report on both layouts (``make mps_1250-checks``, against release 1.2's reports).
+   * - S-3
+     - The outline is fixed at 20,743 um2 of core. A faster synthesis with 10% more cell area
+       would start placement near 66%, where legalization loses more than the deficit.
+     - serious
+     - Trial synthesis first, threshold swaps and sizing before wider structures, and the
+       starting utilization measured and held to at most 66%.
+     - The floorplan gate on the grade's layout and the trial's record.
+   * - S-4
+     - Most failing classes are registers that feed themselves, which scheduled skew cannot
+       help, and the grade could be handed off as 1.25 GHz with a residual internal miss.
+     - serious
+     - A grade-only RTL patch for a class that the other means cannot close, with the locked bench
+       passing unchanged, and a listed miss with the period that the grade meets otherwise.
+     - Sign-off slack on the grade's layout. The trial needed no patch.
+   * - S-5
+     - One more full-size flow in CI takes CI well past its aim.
+     - minor
+     - Flows at pinned thread counts, side by side, and CI's time recorded.
+     - CI's run time in the README.
+   * - S-6
+     - A single threshold misses classes that lose more than the core stage, such as the cfg_clk
+       paths and the ``csr_`` ports, and the cfg_clk to core_clk paths.
+     - minor
+     - The failing endpoints are sorted by clock pair and path class from the trial's report.
+     - The trial's record.

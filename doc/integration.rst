@@ -375,13 +375,77 @@ Software that waits for a pass to drain clears DRAINED, writes START, and
 after DRAINED is set reads STATUS until IDLE is 1 before it reads PAGES_SENT.
 After a register reset it reads IDLE instead of waiting for DRAINED.
 
+Speed grade 1250
+----------------
+
+Level ``mps_1250`` is the block implemented again for the DPU's faster bin: core_clk at 800 ps
+(1.25 GHz) and cfg_clk at 1600 ps, divided by 2 with its rising edges aligned as before. iommu_clk,
+net_clk and scan_clk, the port budgets of Port timing, the outline, the pins and the register files
+are those of release 1.2, and so is the function, so the chip can take either grade in the same slot.
+``make mps_1250-handoff`` writes the grade's views to ``build/mps_1250/handoff/``, with the same
+files as the block's, and ``make mps_1250-handoff-check`` reads them back.
+
+The chip's trees, balanced to release 1.2, serve the grade too. The mean clock arrival at each
+interface's port registers lies within 10 ps of release 1.2's at SS and at FF, as the clock report
+of each layout measures it:
+
+.. list-table:: Mean clock arrival at the port registers, ps
+   :header-rows: 1
+   :widths: 12 12 10 14 14 14 14
+
+   * - Interface
+     - Clock
+     - Registers
+     - Release 1.2, SS
+     - Grade, SS
+     - Release 1.2, FF
+     - Grade, FF
+   * - ``hfi_``
+     - core_clk
+     - 709
+     - 303.5
+     - 309.3
+     - 206.3
+     - 211.8
+   * - ``dlog_``
+     - iommu_clk
+     - 329
+     - 327.9
+     - 322.8
+     - 211.6
+     - 209.4
+   * - ``strm_``
+     - net_clk
+     - 525
+     - 281.5
+     - 287.5
+     - 194.3
+     - 201.7
+   * - ``csr_``
+     - cfg_clk
+     - 99
+     - 327.7
+     - 327.7
+     - 210.7
+     - 211.7
+
+The grade's insertion and skew at the clock pins and its scheduled groups are given in the grade's
+run record. Its sign-off is open only for the bench's errors test, which does not reach one of the
+cases it requires at 800 ps (Known limitations).
+
 Known limitations
 -----------------
 
-None of these fails a check:
+The speed grade's sign-off is open for the bench's errors test at 800 ps, which does not reach
+one of the cases that it requires. The grade's RTL is release 1.2's, which passes it at 851 ps.
+
+None of the following fails a check:
 
 - Hold at FF has its thinnest margin, 9.5 ps in the whole sign-off run of
   commit ``a7d5f81``, on the scan paths between neighbouring flops of a chain
   (Hold at the fast corner by class).
 - The register files have a typical Liberty view only, so every figure that
   rests on their timing or power, the drop included, is an estimate.
+- In the speed grade, which of the two clock trunks the router detours over the first staging
+  slices lies outside the flow's control, so a change to the grade ahead of routing can move its
+  port registers' arrival by up to 14 ps. The released layout is reproducible.

@@ -1,11 +1,13 @@
 The tables below are written by ``make clock-report`` (``scripts/clock_report.tcl``) from the routed
-layout ``build/mps/eco/mps.def`` (SHA-256 ``bf6479b17e6d1abe``) of commit ``c576e9e`` and its
+layout ``build/mps/eco/mps.def`` (SHA-256 ``bf6479b17e6d1abe``) of commit ``60e2dba`` and its
 extraction ``build/mps/eco/mps.spef`` (SHA-256 ``1f47d9a7abbcb420``), at SS (``slow``) and FF
 (``fast``). Arrivals are taken midway between the early and the late edge at each clock pin. A
 group's offsets are counted from the mean arrival of its clock's registers, and its members are the
 register-file clock pins on its clock's tree, as the tree stage finds them, which the report checks
 against the constraints' list of the group. Insertion is the late edge at the registers, and skew
-the spread of their arrivals.
+the spread of their arrivals. An interface's port registers are the registers that its input ports
+reach and those that reach its output ports, with no register between; the register files are left
+out.
 
 .. list-table:: Scheduled groups
    :header-rows: 1
@@ -102,3 +104,28 @@ the spread of their arrivals.
      - 208.7
      - 198.8 to 217.9
      - 19.1
+
+.. list-table:: Mean clock arrival at the port registers, ps
+   :header-rows: 1
+   :widths: 16 14 14 14
+
+   * - Interface
+     - Registers
+     - SS mean
+     - FF mean
+   * - ``hfi_*``
+     - 709
+     - 303.3
+     - 206.1
+   * - ``dlog_*``
+     - 329
+     - 327.9
+     - 211.6
+   * - ``strm_*``
+     - 525
+     - 281.3
+     - 194.2
+   * - ``csr_*``
+     - 99
+     - 327.3
+     - 210.5

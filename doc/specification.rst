@@ -403,6 +403,19 @@ latency, and has no hold check. The bound is the shortest sending period
 synchronizer within one sending cycle of each other. The receiver then sees
 either the old or the new pointer, not a mix of two steps.
 
+Speed grade 1250
+~~~~~~~~~~~~~~~~
+
+The faster bin (level ``mps_1250``) runs core_clk at 800 ps (1.25 GHz) and
+cfg_clk at 1600 ps, still divided by 2 with rising edges aligned. The
+uncertainties are those of the table above, and iommu_clk, net_clk and
+scan_clk do not change. The crossings and the reset inputs are bounded by
+0.80 ns, one core_clk period of the grade, and the scan ports take 30% of the
+grade's periods. The port budgets stay in picoseconds, because the
+neighbours' clock-to-output and wire do not shrink with the period. The grade
+has release 1.2's function, outline, pins and macros, so that the chip can
+take either grade in the same slot.
+
 Resets
 ------
 
@@ -479,7 +492,11 @@ those 12 ps cover the local skew between register and macro. Setup at the
 macro inputs loses 70 ps. An input must arrive within 851 - 70 - 50 = 731 ps
 of the launching edge, before uncertainty, which the registers next to the
 pins meet with a wide margin. Read data is at the macro pins about 170 ps
-after the core edge (240 - 70 ps).
+after the core edge (240 - 70 ps). At the 800 ps of the speed grade the
+bound is 680 ps. Hold does not change with the period, so the grade keeps
+both groups at 70 ps. Its table follows.
+
+.. include:: skew_schedule_1250.rst
 
 The offset is built in buffers, which are about 35% faster at FF, so the
 groups arrive about 25 ps less early there. Hold repair covers the macros'
@@ -597,6 +614,9 @@ remaining                                               625
 5% data derate (625 / 1.05)                             595
 ======================================================= ========
 
+The speed grade's stage has 800 - 26 - 90 - 35 - 60 - 15 = 574 ps, or about
+547 ps after the data derate, 48 ps less than the block's.
+
 A repeated wire on M5 to M7 is estimated at about 1 ps per um at SS, to be
 measured on the first placement. Core paths are planned to cross at most a
 third of the block in one cycle (about 110 um), which leaves about 485 ps for
@@ -635,7 +655,10 @@ Port paths
 
 The port budgets are given in the Integration notes under Port timing. Inside
 the block an input on core_clk has 851 - 340 - 26 - 35 = 450 ps, or about
-430 ps after the data derate, for its path to the pin register.
+430 ps after the data derate, for its path to the pin register. The speed
+grade keeps the budgets in picoseconds, so its core inputs have
+800 - 340 - 26 - 35 = 399 ps (about 380 ps after the derate), and a ``csr_``
+input has 1600 - 935 - 50 - 35 = 580 ps against the block's 682 ps.
 
 strm_ready drives the load enables of 515 output register bits (512 data
 bits, valid, last and error). It has 1000 - 450 - 30 - 35 = 485 ps, about
@@ -659,7 +682,8 @@ is issued when the core sees the free buffer, its data returns after the host
 read latency, and its 64 beats take 64 x 851 ps = 54.5 ns. The two pointer
 crossings, the AR issue and the framer's read take about 10 ns. The block
 therefore keeps the stream busy for a host read latency up to about
-195 - 55 - 10 = 130 ns. The workload runs at 100 ns.
+195 - 55 - 10 = 130 ns. The workload runs at 100 ns. At the speed grade's
+800 ps the 64 beats take 51.2 ns, and the bound rises to about 134 ns.
 
 The other stages have wide margins against one page every 65 ns. The issue
 pipeline takes a descriptor every five core cycles (4.3 ns). Sixteen
@@ -678,6 +702,9 @@ The target is 3% per rail at SS (0.63 V, 100 C), with 1.5 mW in each macro,
 the drop as a share of the supply as 1/V^2, so the same grid reads
 (0.70 / 0.63)^2 = 1.23 times its typical-corner share at SS. The grid is
 therefore designed to 3% / 1.23 = 2.4% at typical, and the drop is judged at SS.
+
+The speed grade takes 1.6 mW in each macro (1.5 mW scaled by 1250 / 1175,
+30.4 mW in all), and its drop is also judged at SS.
 
 Sign-off adds the 1.5 mW of each macro to the power that the macro's Liberty
 view already gives (about 6 mW on the workload), so it analyzes 144 mW in the
