@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds the speed grade 1250, level ``mps_1250``: release 1.2's function in release
+1.2's outline, pins and macros, implemented again for an 800 ps core_clk and a 1600 ps cfg_clk.
+Its sources are those of commit ``60e2dba``, whose whole sign-off run in a clean checkout gave SIGNOFF
+PASS for ``mps`` and ``mps_eco1`` and SIGNOFF OPEN for ``mps_1250``, with only the listed items open,
+as the run record Release 1.3 gives. The released RTL, bench, constraints and patches are untouched,
+and ``make`` rebuilds the layouts of release 1.1 and 1.2 exactly.
+
+Changes
+~~~~~~~
+
+- ``make mps_1250-final`` builds the grade from a copy of the patched sources, synthesized against
+  its own functional constraints in ``mps_1250/``, on release 1.2's floorplan with every pin copied
+  from it. ``make mps_1250-handoff`` writes its views, with the same files as the block's.
+- Setup at SS is +26.9 ps at 800 ps, hold +9.7 ps at FF, and the mean clock arrival at each
+  interface's port registers lies within 7.4 ps of release 1.2's at SS and FF. The other figures
+  are in the README and the grade's run record.
+- The tree stage can move a trunk off the middle row and give an interface's port registers a
+  branch of their own, where a level's settings ask for it. The block's scan-chain tracing follows
+  clock inverters. Neither changes the block's or ECO 1's layout.
+- The clock report measures the port registers' arrival of each interface and judges it against
+  another layout's report, and the cell report gives the leakage at SS.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.2 remain, and the grade adds these:
+
+- The locked bench's errors test does not reach one of its required cases at 800 ps (a swap whose
+  B follows its R by three core cycles), so the grade's bench, gate-level, coverage and mutant runs
+  stay open. The same RTL passes them at 851 ps.
+- Which clock trunk the router detours over the first staging slices is outside the flow's
+  control, so a change upstream of routing can move the port registers' arrival by up to 14 ps.
+
 Release 1.2
 -----------
 

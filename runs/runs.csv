@@ -16,3 +16,7 @@ eco-routed,eco,96,60285,15216,73.4,14.6,0,10.1,,0
 release-1.0-signoff,eco,96,60266,15216,73.4,21.2,0,9.5,0,0
 release-1.1-signoff,eco,96,60266,15216,73.4,21.2,0,9.5,0,0
 eco1-routed,eco1,96,60618,15273,73.6,21.2,0,9.5,,0
+grade-1250-release-1.2-at-800,eco1,96,60618,15273,73.6,-36.3,,,,0
+grade-1250-trial-placed,place,96,55347,14499,69.9,23.5,0,,,
+grade-1250-trial-routed,eco,96,,,,17.5,0,9.6,,0
+grade-1250-routed,eco,96,60585,15329,73.9,26.9,0,9.7,,0

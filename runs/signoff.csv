@@ -13,6 +13,20 @@ mps,setup_slack_ns,0.021187
 mps,synth_cells,48415
 mps,timed_endpoints,64618
 mps,wire_length_um,514312
+mps_1250,bench_net_cycles_per_page,65
+mps_1250,cell_area_um2,9931.14
+mps_1250,core_area_um2,20742.9
+mps_1250,die_area_um2,21530.1
+mps_1250,excepted_endpoints,358
+mps_1250,exceptions,8
+mps_1250,hold_slack_ns,0.009706
+mps_1250,max_delays_ns,0.8
+mps_1250,period_ns,0.8
+mps_1250,power_mw,177.347
+mps_1250,setup_slack_ns,0.026881
+mps_1250,synth_cells,48466
+mps_1250,timed_endpoints,65260
+mps_1250,wire_length_um,557903
 mps_eco1,bench_net_cycles_per_page,65
 mps_eco1,cell_area_um2,9869.99
 mps_eco1,core_area_um2,20742.9
