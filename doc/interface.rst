@@ -537,9 +537,8 @@ core_rst_n   IDLE is 1 from the first core_clk edge at which the reset is in eff
              integration notes require. IDLE = 1 then covers the core only, since the stream
              side can still offer the ending beat of a page that it had begun. A rise of IDLE
              caused by a core reset, alone or with other resets, never sets DRAINED.
-             CORE_RESET_SEEN is set instead. Where IDLE rose by draining in the last three
-             cfg_clk cycles before the core reset took effect, the order is free: DRAINED is
-             set or not.
+             CORE_RESET_SEEN is set instead. A core reset that meets the drain of the last
+             page sets DRAINED or not as Core reset at the end of a drain gives.
 cfg_rst_n    IDLE is not affected. DRAINED is cleared with the other events. A rise of IDLE
              by draining while the register reset is in effect sets DRAINED once the reset has
              ended. A rise that EVENTS has already shown when the reset takes effect is
@@ -553,9 +552,70 @@ net_rst_n    The pages in staging are discarded and staging counts as free. The 
              and every slot is free, and DRAINED is set then, besides STREAM_LOST from the
              reset. Slots still waiting, and redirtied slots that complete during the reset,
              are read once staging has reopened, and IDLE waits until those pages have been
-             sent. A page whose last beat is taken in the two net_clk cycles before the reset
-             takes effect may or may not count in PAGES_SENT (order free).
+             sent. A page whose last beat is taken around the fall of net_rst_n counts in
+             PAGES_SENT as Stream reset at a last beat gives.
 ============ =================================================================================
+
+Core reset at the end of a drain
+''''''''''''''''''''''''''''''''
+
+The pass has ended and every slot is free when the stream takes the last beat of
+the last page. Core cycles are counted from the net_clk edge that takes that
+beat: cycle 0 lies between that edge and the next rising edge of core_clk, and
+cycle n between the n-th and the (n+1)-th core_clk edge after it. The core
+reset is placed by the cycle in which core_rst_n falls.
+
+=================== ===========================================
+Fall of core_rst_n  DRAINED after the reset
+=================== ===========================================
+cycle 0 or 1        clear
+cycle 2 to 5        set or clear (order free)
+cycle 6 or later    set
+=================== ===========================================
+
+The bounds follow from the stages between the pins. The buffer release is
+registered at the net_clk edge after the beat. Because a net_clk cycle (1000
+ps) is longer than one core_clk cycle and shorter than two, the release is
+first sampled at the second or third core_clk edge after the beat, and after the two-flop
+synchronizer the IDLE register rises at the fourth or fifth edge, or at the
+sixth when the synchronizer resolves late. DRAINED is held in a core register
+from the edge after that rise, and cfg_clk records it at any of its edges from
+the second core_clk edge after the rise onwards. The core reset synchronizer
+takes two core_clk edges after the fall, and the held event is cleared at the
+third, where cfg_clk can still record it. A fall close to a core_clk edge may
+be taken one edge later. Where the span from the second core_clk edge after the
+rise to the third after the fall holds two core_clk edges, one of them is a
+cfg_clk edge and DRAINED is set. Where the span is empty, DRAINED is clear, and
+where it holds one edge the phase of cfg_clk decides. The bounds hold for any core_clk period between
+500 and 1000 ps with cfg_clk at twice that period, so at 851 ps and at 800 ps.
+
+Stream reset at a last beat
+'''''''''''''''''''''''''''
+
+This behaviour is that of the released design too. Net cycles are counted from
+the net_clk edge that takes the last beat of a page: cycle 0 lies between that
+edge and the next one, and cycle -1 is the cycle before it, so a fall in cycle
+-1 means that the beat is taken at the first net_clk edge after the fall.
+
+=================== ===========================================
+Fall of net_rst_n   The page in PAGES_SENT
+=================== ===========================================
+cycle -1 or later   counted
+cycle -2            counted or not (order free)
+cycle -3            not counted
+=================== ===========================================
+
+From cycle -4 on no last beat is taken, because strm_valid falls at the third
+net_clk edge after the fall. The release of the page's buffer is registered at
+the net_clk edge after the beat and moves the release pointer at the next one.
+A beat taken at the third edge after the fall is not released, because the
+stream reset is in effect there. A beat at the second edge moves the pointer at
+the third, at the same edge as the stream side's clear request, and the two
+cross to core_clk through two-flop synchronizers, so either can be seen first.
+A beat at the first edge or earlier moves the pointer at least one net_clk
+cycle ahead of the clear request. That is more than a core_clk cycle, so the
+page is counted even when its synchronizer resolves late. The bounds hold for
+any core_clk period below 1000 ps.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
