@@ -11,6 +11,7 @@ cases="marks:counting_marks marks:redirtied_holds_idle marks:mark_meets_completi
   errors:fabric_error_page errors:drained_irq errors:clear_meets_drained
   pause_stop:start_while_draining pause_stop:start_meets_idle pause_stop:stop_while_draining pause_stop:pause_while_draining
   window:zero_word_window window:pass_end_idle reset_core:core_reset_draining reset_core:core_reset_start
+  reset_core:core_reset_drain_window
   reset_net:net_reset_draining reset_net:net_reset_idle_pointers reset_net:discarded_read_idle reset_net:offered_read_discarded
   reset_cfg_iommu:cfg_reset_draining reset_cfg_iommu:iommu_reset_draining reset_all:idle_resets"
 
