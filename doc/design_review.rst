@@ -491,11 +491,11 @@ verdict lines and fail on the released RTL (``make eco1-bench-unpatched``).
      - Resets together while draining, or a core reset between the last beat
        and the rise of IDLE, give two outcomes for DRAINED.
      - serious
-     - A rise caused by a core reset never sets DRAINED. A rise by draining
-       in the last three cfg_clk cycles before a core reset takes effect is
-       order free.
-     - +test=reset_core, core_reset_draining; +test=reset_all, idle_resets.
-       The order-free window itself has no bench case.
+     - A rise caused by a core reset never sets DRAINED. For a core reset
+       whose input falls in core_clk cycles 2 to 5 after the last beat,
+       DRAINED is order free.
+     - +test=reset_core, core_reset_draining and core_reset_drain_window;
+       +test=reset_all, idle_resets
    * - E1-8
      - cfg_rst_n gives IDLE a reset value while the pass goes on, so a read
        after the reset can return 1 with pages in the block.
@@ -515,10 +515,11 @@ verdict lines and fail on the released RTL (``make eco1-bench-unpatched``).
        count.
      - minor
      - The core's view closes before the cleared release pointer can reach it
-       and reopens only when both pointers are equal. Such a last beat is
-       order free in PAGES_SENT.
-     - +test=reset_net, net_reset_idle_pointers. The order-free beat has no
-       bench case.
+       and reopens only when both pointers are equal. A last beat at the
+       second net_clk edge after the fall of net_rst_n is order free in
+       PAGES_SENT.
+     - +test=reset_net, net_reset_idle_pointers and the sweep of the stream
+       reset across a last beat
    * - E1-11
      - The bounds could not be checked at the pins, because the sampling edge
        of a STATUS read was not tied to a handshake.
