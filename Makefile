@@ -128,6 +128,7 @@ model:
 # the level's sign-off configuration, and a tag that keeps each level's runs apart
 SIGNOFF_CONFIG ?= signoff/mps.toml
 SIGNOFF_TAG ?=
+LEVEL ?= $(basename $(notdir $(SIGNOFF_CONFIG)))
 
 sim:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench$(SIGNOFF_TAG)
@@ -152,7 +153,7 @@ check-floorplan-selftest:
 
 # the routed layout is read in the layout tool, whose database OpenROAD cannot read
 check-route: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef
-	@CHECK_DB=$(BUILD)/eco/mps.odb CHECK_SPEF=$(BUILD)/eco/mps.spef CHECK_DRC=$(BUILD)/eco/drc.rpt \
+	@CHECK_DB=$(BUILD)/eco/mps.odb CHECK_SPEF=$(BUILD)/eco/mps.spef CHECK_DRC=$(BUILD)/eco/drc.rpt CHECK_LEVEL=$(LEVEL) \
 	  $(call layout_stage,scripts/check_route.tcl,$(BUILD)/eco/check.log); \
 	status=$$?; \
 	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/eco/check.log; \
@@ -166,9 +167,10 @@ check-route-selftest: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef
 	CHECK_SPOIL=$(BUILD)/selftest/route_bad.odb $(call layout_stage,scripts/check_route.tcl,$(BUILD)/selftest/route_spoil.log)
 	sed -e 's/-period 851 /-period 600 /' -e '/dlog_ready/d' -e '$$a set_false_path -to [get_ports no_such_port]' \
 	  constraints/mps_func.sdc > $(BUILD)/selftest/route_bad.sdc
-	{ grep -v ':slack:' signoff/pending; echo 'mps:slack:output_setup/func/SS  faster core clock'; } > $(BUILD)/selftest/route_pending
+	{ grep -v ':slack:' signoff/pending; echo '$(LEVEL):slack:output_setup/func/SS  faster core clock'; \
+	  echo 'other_level:slack:setup/func/SS  a row of another level'; } > $(BUILD)/selftest/route_pending
 	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n' > $(BUILD)/selftest/route_drc.rpt
-	! CHECK_DB=$(BUILD)/selftest/route_bad.odb CHECK_SDC=$(BUILD)/selftest/route_bad.sdc CHECK_PENDING=$(BUILD)/selftest/route_pending \
+	! CHECK_DB=$(BUILD)/selftest/route_bad.odb CHECK_SDC=$(BUILD)/selftest/route_bad.sdc CHECK_PENDING=$(BUILD)/selftest/route_pending CHECK_LEVEL=$(LEVEL) \
 	  CHECK_DRC=$(BUILD)/selftest/route_drc.rpt $(call layout_stage,scripts/check_route.tcl,$(BUILD)/selftest/route_check.log)
 	@grep -e '^FAIL' $(BUILD)/selftest/route_check.log
 	@for item in macros supply_pins power_grid 'signal_nets .* 1 unrouted' 'signal_nets .*[1-9] open' router_drc constraints \

@@ -63,7 +63,7 @@ eco1-handoff-check: eco1-handoff
 
 # the route gate and equivalence need only the ECO stage, and serve CI too
 eco1-route: eco1
-	$(ECO1_MAKE) check-route
+	$(ECO1_MAKE) LEVEL=mps_eco1 check-route
 
 eco1-equivalence: eco1
 	@BUILD=$(ECO1) DESIGN=$(ECO1)/design.json SYNTH_NETLIST=$(ECO1)/synth/mps.v CLOCK_GATES=as_enables \

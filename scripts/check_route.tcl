@@ -1,4 +1,5 @@
 # usage: [CHECK_DB=odb] [CHECK_SPEF=file] [CHECK_SDC=file] [CHECK_PENDING=file] [CHECK_DRC=file] make check-route
+#        make names the level (CHECK_LEVEL), whose pending keys alone waive a slack
 #        CHECK_SPOIL=odb instead writes a broken copy of the routed layout for the self-test
 source flow/config.tcl
 set_thread_count 2
@@ -7,6 +8,7 @@ set parasitics [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$r
 set constraints [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $func_sdc}]
 set pending [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set drc_report [expr {[info exists ::env(CHECK_DRC)] ? $::env(CHECK_DRC) : "$route_dir/drc.rpt"}]
+set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : ""}]
 
 set failures 0
 proc report {name passed detail} {
@@ -351,8 +353,9 @@ if {[catch {
       lappend malformed [string trim $line]
     }
   }
-  report pending [expr {![llength $malformed]}] \
-    "$pending, [llength $keys] keys, [llength [lsearch -all $keys mps:slack:*]] on slack, [llength $malformed] without a reason[listing $malformed]"
+  report pending [expr {![llength $malformed] && $level ne ""}] \
+    "$pending, level [expr {$level eq "" ? "not named" : $level}], [llength $keys] keys,\
+ [llength [lsearch -all $keys $level:slack:*]] on its slack, [llength $malformed] without a reason[listing $malformed]"
 }
 
 # worst slack by item, functional mode, each corner
@@ -399,7 +402,7 @@ foreach {corner label} {slow SS fast FF} {
       set count [expr {[dict exists $below $item] ? [dict size [dict get $below $item]] : 0}]
       set waiver ""
       foreach key $keys {
-        if {[string match $key mps:slack:$name]} { set waiver $key; break }
+        if {$level ne "" && [string match $key $level:slack:$name]} { set waiver $key; break }
       }
       report "slack $name" [expr {$waiver ne ""}] \
         "$detail, $count endpoints below zero, [expr {$waiver ne "" ? "waived by $waiver" : "no pending key"}]"
