@@ -11,6 +11,7 @@ function_steps=(
   "start-states:make start-states"
   "eco1-function:make eco1-signoff-function"
   "mps_1250-function:make mps_1250-signoff-function GRADE_INPUTS="
+  "eco1-bench-unpatched:make eco1-bench-unpatched"
   "equivalence-selftest:make equivalence-selftest"
   "report-selftest:make report-selftest"
   "floorplan-selftest:make check-floorplan-selftest"
@@ -35,6 +36,8 @@ grade_steps=(
   "mps_1250-early:make mps_1250-signoff-early GRADE_INPUTS="
   "mps_1250-floorplan:make mps_1250-check-floorplan GRADE_INPUTS="
   "mps_1250-route:make mps_1250-check-route GRADE_INPUTS="
+  "mps_1250-trunks:make mps_1250-trunk-report GRADE_INPUTS="
+  "mps_1250-trunks-selftest:make mps_1250-trunk-report-selftest GRADE_INPUTS="
   "mps_1250-equivalence:make mps_1250-equivalence GRADE_INPUTS="
 )
 
