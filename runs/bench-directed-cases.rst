@@ -31,6 +31,29 @@ kind at gaps 0 and +3 is missing, or if a directed entry was never issued.
 The tests print one line per required case with its count (for example
 ``CASE errors close_pair_gap_3 4``).
 
+Marks at the read request
+-------------------------
+
+The second pass of the marks test writes each page as its read request is offered, so that the mark
+reaches the slot either while the request still waits for ``hfi_arready`` (WAIT) or after it was
+taken (READ). With ``hfi_arready`` drawn high in 10% of cycles, the draw alone decided which of the
+two each mark met, and the test judged the case only by how much MARK_HITS grew.
+
+The host fabric model now takes a list of directed holds (``directed_hold``) for the coming read
+requests in turn. A hold of 0 keeps ``hfi_arready`` high, so that the request is taken in the cycle
+it is offered, and a hold of N keeps it low for N core cycles of the offer before raising it. Once
+the list is empty the draw applies again. The model keeps each directed request with its hold.
+
+The test now directs the first 16 requests of the pass, taken at once and held for 160 core cycles
+in turn, and the other 48 see the 10% draw as before. Each directed request is judged at the pins.
+It counts as READ when its mark's handshake on ``dlog_valid`` and ``dlog_ready`` comes after the
+request's handshake, and as WAIT when the mark's handshake comes at least the model's mark latency
+(30 ns) before it. A directed request that meets its mark in neither way fails the test, and so
+does an entry that was never used. The ``CASE marks`` lines now give the directed counts, and the
+required-case check fails when either stays at zero. MARK_HITS must also grow by at least the
+directed READ count and leave room for the directed WAIT count. The old check on MARK_HITS over all
+64 marks is kept.
+
 Required cases
 --------------
 
@@ -46,8 +69,8 @@ Required cases
      - By construction: 80 writes to counters while every page of the window streams
    * - marks
      - ``mark_at_read_in_read``, ``mark_at_read_in_wait``
-     - Random: a mark is written as each read request is offered, and ``hfi_arready`` is drawn
-       high in 10% of cycles, which decides whether the slot is still in WAIT
+     - Directed: eight read requests taken as offered and eight held for 160 core cycles, judged
+       at the pins, and the other 48 drawn at 10%
    * - errors
      - ``spurious_response``
      - Directed: four stray responses forced when a channel is idle, and 3% drawn
@@ -78,8 +101,12 @@ Runs
 
 Each level's bench was run by sign-off (``--only lock,design,bench``, seed 1) and by the simulator
 at its default seed, at the level's own period. All 36 simulator runs and the three sign-off bench
-checks passed. The cases reached per run are given below (S: simulator at its default seed, O:
-sign-off).
+checks passed. Once the marks test was directed, its simulator run at each level and the three
+sign-off bench checks were made again, and all passed. The sign-off columns below come from these
+later checks, as do the simulator columns of the marks rows. The others are from the 36 earlier
+runs, whose tests the change leaves alone (S: simulator at its default seed, O: sign-off). As a
+check of the check, a run with all 16 directed requests taken at once failed on its zero WAIT count,
+as it must.
 
 .. list-table:: Cases reached per level and seed
    :header-rows: 1
@@ -184,19 +211,19 @@ sign-off).
      - 9
      - 9
    * - ``marks mark_at_read_in_read``
-     - 29
-     - 25
-     - 39
-     - 28
-     - 35
-     - 35
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
    * - ``marks mark_at_read_in_wait``
-     - 35
-     - 39
-     - 25
-     - 36
-     - 29
-     - 29
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
    * - ``pause_stop landed_while_paused_end_dirty``
      - 6
      - 6
@@ -270,17 +297,19 @@ sign-off).
      - Twelve runs
    * - ``mps``
      - 851 ps
-     - 10.1 s
+     - 12.8 s
    * - ``mps_eco1``
      - 851 ps
-     - 13.4 s
+     - 18.6 s
    * - ``mps_1250``
      - 800 ps
-     - 12.8 s
+     - 17.6 s
 
-The times are the simulator's wall time of each run, summed over the twelve runs of each level, and
-all three stay under 40 s. The bench check as a whole, with its compile, took 96 s, 177 s and
-162 s.
+The times are the simulator's wall time of each run, summed over the twelve runs of each level, in
+the sign-off checks made after the marks change. All three stay under 40 s. The bench check as a
+whole, with its compile, took 112 s, 200 s and 173 s. Before the change the twelve runs took
+10.1 s, 13.4 s and 12.8 s, and the whole check 96 s, 177 s and 162 s. The cause of the rise was not
+looked into.
 
 The ECO's own cases were run with the patched bench on the released RTL
 (``make eco1-bench-unpatched``), and each of its 25 cases failed there as it must.
@@ -341,10 +370,53 @@ Changes to the bench
      - Directed cases, and the extra pages of errored swaps
    * - Every test: ``CASE`` lines through ``report_case``
      - Table of cases reached per run
+   * - Host fabric model: directed holds of ``hfi_arready`` (``directed_hold``), with each directed
+       request and its hold kept
+     - The marks test must meet the slot in WAIT and in READ on every run
+   * - Marks test: 16 directed read requests judged at the pins, with checks that each met its
+       mark as directed and that MARK_HITS agrees
+     - The required case was reached only through the 10% draw
 
-Not done
---------
+Marks test, directed counts
+---------------------------
 
-The marks test's case (a mark at the read request meeting the slot both in WAIT and in READ) is
-still reached through random ``hfi_arready`` draws. It was reached in every run above (25 to 39 of
-64 in READ), but it has not been made directed.
+.. list-table:: Directed marks at the read request, and MARK_HITS of the 64 marks
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - READ
+     - WAIT
+     - MARK_HITS
+   * - ``mps`` S
+     - 8
+     - 8
+     - 38
+   * - ``mps`` O
+     - 8
+     - 8
+     - 38
+   * - ``mps_eco1`` S
+     - 8
+     - 8
+     - 33
+   * - ``mps_eco1`` O
+     - 8
+     - 8
+     - 33
+   * - ``mps_1250`` S
+     - 8
+     - 8
+     - 35
+   * - ``mps_1250`` O
+     - 8
+     - 8
+     - 33
+
+Not checked
+-----------
+
+After the marks change, the simulator runs of the other eleven tests and the run of the patched
+bench on the released RTL (``make eco1-bench-unpatched``) were not made again. The ECO 1 bench patch
+was made again, since its hunks in the marks test touched the changed lines, and the patched copy
+was checked to hold the same ECO content as before.
