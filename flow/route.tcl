@@ -32,6 +32,9 @@ check_placement -verbose
 set block [ord::get_db_block]
 set prerouted {}
 if {[info exists prerouted_clock_nets]} {
+  regexp {M(\d+)-M(\d+)} $trunk_layers -> low high
+  set spaced_layers {}
+  for {set level $low} {$level <= $high} {incr level} { lappend spaced_layers M$level }
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -64,7 +67,21 @@ if {[info exists prerouted_clock_nets]} {
         set origin [$via getBBox]
         odb::dbSBox_create $special $via [expr {[$shape xMin] - [$origin xMin]}] [expr {[$shape yMin] - [$origin yMin]}] NONE
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        set layer [$shape getTechLayer]
+        odb::dbSBox_create $special $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+
+        # The trunk's double spacing binds only its own wires, and signal wires at the least spacing added a
+        # third to its capacitance, so its special wiring is one spacing wider on each long side.
+        if {[$layer getName] in $spaced_layers} {
+          set gap [$layer getSpacing]
+          if {[$shape xMax] - [$shape xMin] > [$shape yMax] - [$shape yMin]} {
+            odb::dbSBox_create $special $layer [$shape xMin] [$shape yMax] [$shape xMax] [expr {[$shape yMax] + $gap}] NONE
+            odb::dbSBox_create $special $layer [$shape xMin] [expr {[$shape yMin] - $gap}] [$shape xMax] [$shape yMin] NONE
+          } else {
+            odb::dbSBox_create $special $layer [$shape xMax] [$shape yMin] [expr {[$shape xMax] + $gap}] [$shape yMax] NONE
+            odb::dbSBox_create $special $layer [expr {[$shape xMin] - $gap}] [$shape yMin] [$shape xMin] [$shape yMax] NONE
+          }
+        }
       }
     }
     # the router would read the held wire twice, as its own and as special wiring
@@ -88,6 +105,14 @@ write_db $route_dir/global.odb
 # detailed route, fill
 detailed_route -output_drc $route_dir/drc.rpt -verbose 1
 
+# Held clock nets are plain nets again before the router's last word, since their widened special wiring breaks
+# the width rules on its own.
+foreach net $prerouted {
+  foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+  $held_wire($net) attach $net
+  $net clearSpecial
+}
+
 # a further call goes on from the wires of the last
 proc violations {report} {
   set file [open $report]
@@ -99,11 +124,6 @@ for {set call 1} {$call < 3 && [violations $route_dir/drc.rpt] > 0} {incr call} 
   detailed_route -output_drc $route_dir/drc.rpt -verbose 1
 }
 puts "router violations [violations $route_dir/drc.rpt]"
-foreach net $prerouted {
-  foreach special [$net getSWires] { odb::dbSWire_destroy $special }
-  $held_wire($net) attach $net
-  $net clearSpecial
-}
 filler_placement $filler_cells
 global_connect
 check_placement
