@@ -643,3 +643,64 @@ it, and the grade's run record gives the figures.
      - minor
      - The failing endpoints are sorted by clock pair and path class from the trial's report.
      - The trial's record.
+
+Release 1.4
+-----------
+
+The plan for release 1.4 (required bench cases by construction, and the grade's clock trunks held
+on their routes) was reviewed once after release 1.3, given the requirements, the plan, the grade's
+run records, the bench's fabric model and errors test, the ECO bench patch, the Interface chapter's
+ECO reset table and the clock tree stage. It worked cases through them and found R-1 to R-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The new bench could not be signed off while the release 1.3 bench stood locked, since
+       sign-off compares the bench and the ECO bench patch with the locked copies at every level.
+     - serious
+     - The bench and the ECO bench patch leave the lock for this release and are locked again as
+       released afterwards.
+     - The lock check in every sign-off run of the release.
+   * - R-2
+     - A pending list for the grade alone left no place for the project's own waivers, whose route
+       gate keyed every slack waiver to the block, nor for a fault that a directed case might find
+       in the locked RTL at 851 ps.
+     - serious
+     - The pending list stays open to any row, the block and ECO 1 must pass with none, the route
+       gate takes a slack waiver only for the level that names it, and a real fault stays in as a
+       failing, listed test.
+     - The route gate and its self-test on the three layouts, and ``make signoff``.
+   * - R-3
+     - The core-reset order-free window was stated from IDLE's internal rise, which the pins
+       cannot see, and the PAGES_SENT window at a stream reset is released behaviour, so its case
+       would pass on the released RTL and fail the check that every ECO case fails there.
+     - serious
+     - Both windows are stated at the pins with bounds from the synchronizer stages (Interface,
+       section ECO 1, Resets), and swept. The PAGES_SENT case is in the base bench.
+     - ``+test=reset_core`` (core_reset_drain_window, ECO bench) and ``+test=reset_net`` at each
+       level, and ``make eco1-bench-unpatched``.
+   * - R-4
+     - Errors at all 13 close-pair gaps on R, on B and on both would send about 2,500 pages, past
+       the phase's window and time-outs, and past 40 s for the twelve runs.
+     - serious
+     - Errors only at the required gaps of 0 and +3, the other gaps clean, and the window and
+       time-outs sized to the list.
+     - The bench time of each level's sign-off run (``runs/bench-directed-cases.rst``).
+   * - R-5
+     - No other horizontal layer crosses the macro row, wider spacing reserves no track, and the
+       router moves wires marked fixed, so the plan's first means could not hold the trunks. With
+       the detour gone, the port branches' offsets could leave ``hfi_`` and ``strm_`` early.
+     - serious
+     - The route stage routes the trunk segments alone once repair has placed its last cell and
+       holds them as special wiring while the signal nets are routed. It does nothing unless a
+       level's settings name the nets. The port branches were measured again.
+     - ``make mps_1250-checks`` (trunk lengths against their lone routes, same-slot arrivals), two
+       builds with the placement density moved by 1%, and the block's and ECO 1's unchanged DEF
+       hashes (``runs/grade-1250.rst``).

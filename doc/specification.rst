@@ -727,6 +727,24 @@ about 8,000 buffers of about 0.07 um2, or 580 um2. That is nearly 5% of the
 cover the scan chains' hold repairs. The -70 ps groups remove that demand and
 leave the budget to the scan chains and the port paths.
 
+Verification
+------------
+
+The testbench has twelve runs, one for each test, each at the core period of
+its level (851 ps for the block and ECO 1, 800 ps for the speed grade). A run
+passes when the reference model and the protocol checkers agree with the
+block at the ports and every case that the test requires has been reached.
+
+Every required case is reached by a directed stimulus or by the construction
+of the test, never only by a random draw, so that it holds at every core
+period and every seed. Random draws follow for variety. The host fabric model
+counts its response delays in core_clk cycles of the run's own clock, and it
+can be given a list of AtomicSwap pairs with exact R-to-B gaps and error
+kinds, which are sent ahead of all other traffic. The errors test uses it to
+meet every gap from -6 to +6 core cycles once, with errors on R, on B and on
+both at the gaps of 0 and +3 cycles. Each test counts its required cases at
+the ports, prints each count, and fails when a count stays at zero.
+
 Protocol models
 ---------------
 
