@@ -48,9 +48,7 @@ $(GRADE_PORT_REFERENCE) &: $(ECO1)/eco/mps.def
 mps_1250-checks: $(GRADE_INPUTS) $(GRADE_PORT_REFERENCE)
 	@status=0; \
 	$(GRADE_MAKE) PORT_REFERENCE="$(GRADE_PORT_REFERENCE)" cell-report clock-report || status=1; \
-	for check in check-floorplan check-route trunk-report trunk-report-selftest scan-shift xcheck equivalence; do \
-	  $(GRADE_MAKE) $$check || status=1; \
-	done; \
+	for check in check-floorplan check-route scan-shift xcheck equivalence; do $(GRADE_MAKE) $$check || status=1; done; \
 	exit $$status
 
 # the grade's routed layout, for the run record

@@ -24,16 +24,17 @@ set group_reasons {
   net_sram_clk {Meets the 50 ps input hold of the staging read address and enable without hold buffers.}
 }
 # Both trunks run on M6 along the middle row, over the first staging slices (x 104 to 121 um) through a stretch
-# whose tracks are full of signal wires. Routed with the signal nets, one trunk or the other went round by y 26 um
-# there, which the placement estimate does not see, and the registers behind it arrived 13 to 20 ps late. The
-# route stage therefore routes the trunk segments alone, once repair has placed its last cell, and holds them
-# while the signal nets are routed, so that each keeps the length it had alone.
-# net_clk's trunk stands half a row (1.08 um) south of core_clk's, so that the two do not compete for one track.
-# Their port registers take a branch of their own on each tap, aimed ahead of their clock's registers (hfi_ by
-# 10 ps, strm_ by 8 ps): without the branches they arrive 16 ps later than release 1.2's.
+# whose tracks are full of signal wires. On the trial layouts the router took one trunk or the other round by
+# y 26 um there: core_clk's segment grew from 165 to 200 um, net_clk's to 188 and 193 um on later trials, which the
+# placement estimate does not see. The registers behind it arrived 13 to 20 ps late, and the port registers of
+# hfi_ or strm_ missed release 1.2's arrival by 11 to 14 ps, where the chip's tree allows 10 ps. net_clk's trunk
+# therefore stands half a row (1.08 um) south of core_clk's, so that the two do not compete for one track; a
+# whole grid pitch lengthened its stubs to the register-file branches and made it later still. Their port
+# registers take a branch of their own on each tap, aimed ahead of their clock's registers (hfi_ by 10 ps,
+# strm_ by 8 ps), so that a detour on either segment leaves them within 10 ps.
 set trunk_offsets {net_clk -1.08}
 set port_register_offsets {hfi_ -10.0 strm_ -8.0}
-set prerouted_clock_nets {core_clk_trunk_* net_clk_trunk_*}
 # On the trial layout the staging read clocks came out 5.5 ps later than planned on average, and the latest pin
 # 15.3 ps, so net_clk's register-file branches aim 5 ps earlier than the block's allowance.
 set macro_offset_allowances {net_clk -14.0}
+

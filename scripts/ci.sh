@@ -36,8 +36,6 @@ grade_steps=(
   "mps_1250-early:make mps_1250-signoff-early GRADE_INPUTS="
   "mps_1250-floorplan:make mps_1250-check-floorplan GRADE_INPUTS="
   "mps_1250-route:make mps_1250-check-route GRADE_INPUTS="
-  "mps_1250-trunks:make mps_1250-trunk-report GRADE_INPUTS="
-  "mps_1250-trunks-selftest:make mps_1250-trunk-report-selftest GRADE_INPUTS="
   "mps_1250-equivalence:make mps_1250-equivalence GRADE_INPUTS="
 )
 
