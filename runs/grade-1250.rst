@@ -384,12 +384,19 @@ the four-state check and equivalence of the final netlist with the grade's RTL.
 
 .. image:: mps_1250_routed.png
 
-Open
-----
+Bench at 800 ps
+---------------
 
-The locked bench's errors test fails at 800 ps in sign-off's bench, gate-level and coverage runs, and
-the mutant run cannot start without it. The test requires a swap whose B follows its R by exactly
-three core cycles, and its fabric model draws each gap at random from 0 to 6 core periods; at 800 ps
-its fixed sequence gives none (gaps from -7 to 7 cycles: 1 5 2 2 0 1 3 14 4 3 0 4 1 1 0). The RTL
-is the one that passes the test at 851 ps as level ``mps_eco1``. The rows stand in
-``signoff/pending``.
+Release 1.3's bench failed its errors test at 800 ps, because its fabric model drew the R-to-B gap of
+each close pair at random, in nanoseconds of a fixed 0.851 ns period, and never drew three core
+cycles (gaps from -7 to 7 cycles: 1 5 2 2 0 1 3 14 4 3 0 4 1 1 0). Release 1.4's model counts core
+cycles of the run's own clock and meets every gap from a directed list, so the grade's bench,
+gate-level, coverage and mutant runs pass on this layout, which is unchanged
+(``runs/bench-directed-cases.rst``, release record Release 1.4).
+
+Clock trunks
+------------
+
+Holding the trunks on their lone routes through signal routing was tried on this layout and kept
+every interface within 10 ps, but left core_clk's skew over its 60 ps limit, so the layout keeps
+release 1.3's tree (``runs/grade-1250-trunks.rst``).

@@ -20,3 +20,8 @@ grade-1250-release-1.2-at-800,eco1,96,60618,15273,73.6,-36.3,,,,0
 grade-1250-trial-placed,place,96,55347,14499,69.9,23.5,0,,,
 grade-1250-trial-routed,eco,96,,,,17.5,0,9.6,,0
 grade-1250-routed,eco,96,60585,15329,73.9,26.9,0,9.7,,0
+grade-1250-trunks-held-before-repair,route,96,,,,-41.4,,,,9
+grade-1250-trunks-held,route,96,,,,18.9,0,5.4,,0
+grade-1250-trunks-held-spaced,eco,96,,,,24.7,0,10.3,,0
+grade-1250-trunks-density-0.707,eco,96,,,,1.8,0,10.3,,0
+grade-1250-trunks-density-0.71,eco,96,,,,24.1,0,10.2,,0
