@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 signs off all three levels: the block (``mps``), ECO 1 (``mps_eco1``) and the speed grade
+1250 (``mps_1250``). Its sources are those of commit ``689076f``, whose whole sign-off run in a clean
+checkout and whose ``--release`` run of each level are recorded in the run record Release 1.4. The
+RTL, constraints, macro models and ECO RTL patch are those of release 1.3. The block's and ECO 1's
+routed layouts are unchanged (DEF ``bf6479b17e6d1abe`` and ``ca11fe165bafb8b1``, extraction
+``1f47d9a7abbcb420`` and ``502c824a9fe08172``), and so is the grade's (DEF ``97e8aab412283fc6``,
+extraction ``46c3bf02aa05feb2``).
+
+Changes
+~~~~~~~
+
+- The host fabric model counts its response delays in core_clk cycles of the run's own clock and
+  takes directed lists ahead of all other traffic. The errors test meets every gap from -6 to +6
+  core cycles between an AtomicSwap's R and B once, with error responses at the required gaps of 0
+  and +3, and the marks test meets a mark at the read request with the slot both in WAIT and in
+  READ by held and taken requests. Every required case of every test is now reached by a directed
+  stimulus or by construction, at each level's period and at any seed
+  (``runs/bench-directed-cases.rst``).
+- The order-free windows of a core reset against the last drain and of a stream reset against a
+  page's last beat are stated at the pins, with bounds from the synchronizer stages (Interface,
+  section ECO 1), and swept by bench cases. The core-reset case is one of ECO 1's cases, which all
+  fail on the released RTL. The stream-reset case is in the base bench
+  (``runs/bench-reset-windows.rst``).
+- The route stage can route a level's named clock nets alone once repair has placed its last cell
+  and hold them while the signal nets are routed, and ``make trunk-report`` compares their final
+  length with that lone route. No level names any in this release, and all three layouts are
+  unchanged. On the grade, held trunks kept every interface within 10 ps of release 1.2 but left
+  core_clk's skew over its limit (``runs/grade-1250-trunks.rst``).
+- The route gate takes a slack waiver only for the level that names it (``LEVEL:slack:ITEM``).
+- CI runs ECO 1's bench on the released RTL, where each ECO case must fail.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.3 remain, except the grade's open bench items, which are closed, and the
+order-free reset windows of ECO 1, which now have bench cases. Which clock trunk the router detours
+in the grade is still outside the flow's control, and a change ahead of routing can move the port
+registers' arrival by up to 14 ps. The outer bounds of the reset windows rest on a synchronizer that
+resolves late, which the simulation does not show.
+
 Release 1.3
 -----------
 

@@ -25,3 +25,6 @@ grade-1250-trunks-held,route,96,,,,18.9,0,5.4,,0
 grade-1250-trunks-held-spaced,eco,96,,,,24.7,0,10.3,,0
 grade-1250-trunks-density-0.707,eco,96,,,,1.8,0,10.3,,0
 grade-1250-trunks-density-0.71,eco,96,,,,24.1,0,10.2,,0
+release-1.4-signoff-mps,eco,96,60266,15216,73.4,21.2,0,9.5,0,0
+release-1.4-signoff-mps_eco1,eco1,96,60618,15273,73.6,21.2,0,9.5,0,0
+release-1.4-signoff-mps_1250,eco,96,60585,15329,73.9,26.9,0,9.7,0,0
