@@ -88,17 +88,17 @@ settings:
      - +24.1 / +10.2 ps
 
 A density of 0.69 was refused by the placer (below the free area's) and ran at 0.70. In both builds
-the trunks kept their lone routes and every interface stayed within 10 ps of release 1.2, but the
-skew limit failed once more.
+the trunks kept their lone routes and every interface stayed within 10 ps of release 1.2. The skew
+limit held at 0.707 (57.8 ps, with setup at +1.8 ps) and failed at 0.71 (68.1 ps).
 
 Outcome
 -------
 
 Holding the trunks works as planned: every segment keeps its lone route through the full route and
 the ECO stage, the signal nets still route with no overflow and no violation, and the same-slot
-arrivals hold within 10 ps under two placements. It leaves core_clk's skew over its limit, because
-the tree is built for the slower trunks. Three builds with the trunks held missed that limit, so the
-grade keeps release 1.3's tree, its port branches and its layout (DEF ``97e8aab412283fc6``), and
+arrivals hold within 10 ps under two placements. It leaves core_clk's skew near or over its limit,
+because the tree is built for the slower trunks. Three builds with the trunks held missed that limit
+(64.4, 63.5 and 68.1 ps), so the grade keeps release 1.3's tree, its port branches and its layout (DEF ``97e8aab412283fc6``), and
 the trunk detour stays a listed weakness. A fix would plan the tree against the held trunks' delay,
 which needs the trunks routed ahead of the tree stage.
 

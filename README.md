@@ -47,7 +47,7 @@ Nothing is listed in `signoff/pending`.
 
 Known weaknesses, which fail no check:
 
-- In the grade, which of the two clock trunks the router detours over the first staging slices is not under the flow's control. The layout is reproducible, and its port branches hold each interface within 10 ps of release 1.2 whichever trunk detours, but a change ahead of routing can move the arrivals by up to 14 ps. The route stage can now hold the trunks on their lone routes, and did so in three builds with every interface within 10 ps, but core_clk's skew then read 57.8 to 68.1 ps against its 60 ps limit, since the tree is planned for slower trunks, so the grade does not use it (`runs/grade-1250-trunks.rst`).
+- In the grade, which of the two clock trunks the router detours over the first staging slices is not under the flow's control. The layout is reproducible, and its port branches hold each interface within 10 ps of release 1.2 whichever trunk detours, but a change ahead of routing can move the arrivals by up to 14 ps. The route stage can now hold the trunks on their lone routes, and did so in three builds with every interface within 10 ps, but core_clk's skew then read 64.4, 63.5 and 68.1 ps against its 60 ps limit (57.8 ps in a fourth build, with setup at +1.8 ps), since the tree is planned for slower trunks, so the grade does not use it (`runs/grade-1250-trunks.rst`).
 - Hold at FF has the thinnest margin, 9.5 ps on scan SI paths between neighbouring flops (9.7 ps in the grade). Register-file inputs keep at least 25.5 ps (`runs/hold-fast-corner.rst`).
 - The register files have a typical Liberty view only, so every figure that rests on their timing or power, the IR drop included, is an estimate.
 - The hand-off views' clock-to-output arcs carry no derating, while their input checks do, so the chip derates the block's delay arcs itself (integration notes). The views leave out the ports' driving cell, so the inputs read 1 to 28 ps better than at sign-off.
