@@ -80,7 +80,7 @@ Known weaknesses, which fail no check:
 | `make mps_1250-TARGET` | any base target for the speed grade, in `build/mps_1250`, such as `mps_1250-flow`, `mps_1250-final`, `mps_1250-handoff`, `mps_1250-handoff-check` or `mps_1250-signoff-early` |
 | `make mps_1250-checks` | the own checks on the grade's layout: cell and clock reports (port-register arrivals against release 1.2's), floorplan and route gates, scan shift, four-state check, equivalence |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs three groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1 and the grade, ECO 1's bench on the released RTL, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, with the early sign-off on the placed layout, the route and floorplan gates, equivalence, scan shift, the four-state check, the other self-tests, and ECO 1's stage, route gate and equivalence; and the grade's flow at full size through detailed routing, with `signoff run signoff/mps_1250.toml --early` on its placed layout, its floorplan and route gates and its equivalence. At commit `689076f` it passed 26 of 26 steps in 22 minutes with an empty HOME, well within the aim of 180 minutes. Build output goes to `build/`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs three groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1 and the grade, ECO 1's bench on the released RTL, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, with the early sign-off on the placed layout, the route and floorplan gates, equivalence, scan shift, the four-state check, the other self-tests, and ECO 1's stage, route gate and equivalence; and the grade's flow at full size through detailed routing, with `signoff run signoff/mps_1250.toml --early` on its placed layout, its floorplan and route gates and its equivalence. At commit `3adef2c`, in a fresh clone with an empty HOME, it passed 26 of 26 steps in 24 minutes (1433 s), well within the aim of 180 minutes. Build output goes to `build/`.
 
 ## Tools
 
