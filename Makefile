@@ -23,7 +23,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATF
   $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: all synth floorplan pdn scan place cts route eco final flow model sim signoff-function signoff-early signoff-routed check-floorplan check-floorplan-selftest check-route check-route-selftest trunk-report trunk-report-selftest clock-report cell-report report-selftest picture picture-routed start-states ci FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final flow model sim signoff-function signoff-early signoff-routed check-floorplan check-floorplan-selftest check-route check-route-selftest clock-report cell-report report-selftest picture picture-routed start-states ci FORCE
 .DEFAULT_GOAL := all
 
 all: final
@@ -177,18 +177,6 @@ check-route-selftest: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef
 	  unconstrained_endpoints 'slack setup/func/SS'; do \
 	  grep -q "^FAIL $$item" $(BUILD)/selftest/route_check.log || { echo "not refused: $$item"; exit 1; }; done
 	@grep -q '^PASS slack output_setup/func/SS .*waived' $(BUILD)/selftest/route_check.log || { echo "not waived: output_setup/func/SS"; exit 1; }
-
-# clock nets that a level's route stage routed first: their length on the final layout against the length they had
-# alone, and the check refusing a plan 2 um shorter on every net
-trunk-report: $(BUILD)/eco/mps.def
-	@python3 scripts/trunk_report.py $(BUILD)/eco/mps.def $(BUILD)/route/clock_nets.rpt > $(BUILD)/eco/trunks.rpt; \
-	status=$$?; cat $(BUILD)/eco/trunks.rpt; exit $$status
-
-trunk-report-selftest: $(BUILD)/eco/mps.def
-	@mkdir -p $(BUILD)/selftest
-	awk '{ $$3 = $$3 - 2.0; print }' $(BUILD)/route/clock_nets.rpt > $(BUILD)/selftest/clock_nets.rpt
-	! python3 scripts/trunk_report.py $(BUILD)/eco/mps.def $(BUILD)/selftest/clock_nets.rpt > $(BUILD)/selftest/trunks.rpt
-	@! grep -q '^PASS' $(BUILD)/selftest/trunks.rpt || { echo "not refused: a trunk 2 um longer than planned"; exit 1; }
 
 SCHEDULE_TABLE ?= doc/skew_schedule.rst
 

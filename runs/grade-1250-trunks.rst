@@ -17,6 +17,10 @@ The step does nothing unless a level's settings name nets, and none does in this
 sign-off run of the release rebuilt all three layouts with the step in place (release record
 Release 1.4).
 
+Since no level uses them, the step and ``make trunk-report`` left the flow in release 1.5. Commit
+689076f (tag v1.4) is the last that has them, in ``flow/route.tcl``, ``scripts/trunk_report.py`` and
+the Makefile.
+
 Attempts
 --------
 

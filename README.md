@@ -47,7 +47,7 @@ Nothing is listed in `signoff/pending`.
 
 Known weaknesses, which fail no check:
 
-- In the grade, which of the two clock trunks the router detours over the first staging slices is not under the flow's control. The layout is reproducible, and its port branches hold each interface within 10 ps of release 1.2 whichever trunk detours, but a change ahead of routing can move the arrivals by up to 14 ps. The route stage can now hold the trunks on their lone routes, and did so in three builds with every interface within 10 ps, but core_clk's skew then read 64.4, 63.5 and 68.1 ps against its 60 ps limit (57.8 ps in a fourth build, with setup at +1.8 ps), since the tree is planned for slower trunks, so the grade does not use it (`runs/grade-1250-trunks.rst`).
+- In the grade, which of the two clock trunks the router detours over the first staging slices is not under the flow's control. The layout is reproducible, and its port branches hold each interface within 10 ps of release 1.2 whichever trunk detours, but a change ahead of routing can move the arrivals by up to 14 ps. In release 1.4 the route stage could hold the trunks on their lone routes, and did so in three builds with every interface within 10 ps, but core_clk's skew then read 64.4, 63.5 and 68.1 ps against its 60 ps limit (57.8 ps in a fourth build, with setup at +1.8 ps), since the tree is planned for slower trunks, so the grade does not use it (`runs/grade-1250-trunks.rst`).
 - Hold at FF has the thinnest margin, 9.5 ps on scan SI paths between neighbouring flops (9.7 ps in the grade). Register-file inputs keep at least 25.5 ps (`runs/hold-fast-corner.rst`).
 - The register files have a typical Liberty view only, so every figure that rests on their timing or power, the IR drop included, is an estimate.
 - The hand-off views' clock-to-output arcs carry no derating, while their input checks do, so the chip derates the block's delay arcs itself (integration notes). The views leave out the ports' driving cell, so the inputs read 1 to 28 ps better than at sign-off.
@@ -69,7 +69,6 @@ Known weaknesses, which fail no check:
 | `make start-states` | every bench test from all ones and from random start states, 32 runs |
 | `make signoff-function` | bench, coverage and mutants through the sign-off command |
 | `make check-route` | gates the routed layout: macros, supply pins, grid, opens, router violations, constraints, and any negative slack not listed in `signoff/pending` for the level (`LEVEL:slack:ITEM`) |
-| `make trunk-report` | the final length of each clock net that the route stage held, against its lone route (for a level whose settings name such nets) |
 | `make model` | runs the protocol models (outside CI; needs rumur) |
 | `make signoff` | rebuilds the block, ECO 1 and the speed grade from a clean checkout to GDS and runs sign-off on each and the project's own checks (outside CI) |
 | `make eco1` | ECO 1: patches a copy of the sources, synthesizes it, and runs the ECO stage on the routed release database |
