@@ -7,3 +7,6 @@ layout_stage = $(call layout_stage_in,$(BUILD),$(1),$(2))
 layout_stage_in = BUILD_DIR=$(1) laypnr -threads 4 -no_splash -exit -log $(3) $(2) > /dev/null
 
 tool_versions = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# a change mapped onto the spare cells' functions: output, source, module, log
+map_change = gatesyn tools/eco_map.tcl $(1) $(2) $(3) > $(4) 2>&1
