@@ -23,7 +23,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATF
   $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: all synth floorplan pdn scan place cts route eco final flow model sim signoff-function signoff-early signoff-routed check-floorplan check-floorplan-selftest check-route check-route-selftest clock-report cell-report report-selftest picture picture-routed start-states ci FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final flow model sim signoff-function signoff-early signoff-routed check-floorplan check-floorplan-selftest check-chains-selftest spare-report spare-report-selftest check-route check-route-selftest clock-report cell-report report-selftest picture picture-routed start-states ci FORCE
 .DEFAULT_GOAL := all
 
 all: final
@@ -46,15 +46,15 @@ define content_stamp
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
-# the ECO's folder takes its layout from the ECO stage, and only the later rules below
-ifneq ($(BUILD),build/mps_eco1)
+# the ECOs' folders take their layouts from their ECO stages, and only the later rules below
+ifeq ($(filter $(BUILD),build/mps_eco1 build/mps_r2_eco2),)
 $(BUILD)/synth/inputs.sha256: $(SYNTH_RTL) $(CONSTRAINTS) tools/synth.tcl FORCE
 	$(call content_stamp,SLOTS=$(SLOTS))
 
 $(BUILD)/synth/mps.v: $(BUILD)/synth/inputs.sha256
 	$(call synthesize,$(@D),$(SLOTS),$(SYNTH_RTL))
 
-$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/mps.v flow/config.tcl $(SETTINGS) flow/floorplan.tcl $(FLOORPLAN_REFERENCE) FORCE
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/mps.v flow/config.tcl $(SETTINGS) flow/floorplan.tcl flow/spares.tcl flow/domains.tcl $(FLOORPLAN_REFERENCE) FORCE
 	$(call content_stamp)
 
 $(BUILD)/floorplan/mps.odb: $(BUILD)/floorplan/inputs.sha256
@@ -94,7 +94,7 @@ $(BUILD)/route/mps.odb: $(BUILD)/route/inputs.sha256
 
 $(BUILD)/route/mps.def $(BUILD)/route/mps.spef: $(BUILD)/route/mps.odb
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef flow/config.tcl $(SETTINGS) flow/eco.tcl $(CONSTRAINTS) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/mps.odb $(BUILD)/route/mps.spef flow/config.tcl $(SETTINGS) flow/eco.tcl flow/scenes.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(BUILD)/eco/mps.odb: $(BUILD)/eco/inputs.sha256
@@ -150,6 +150,14 @@ check-floorplan-selftest:
 	! CHECK_DEF=tests/cases/floorplan_bad.def CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/selftest/check.log
 	@grep -e '^FAIL' $(BUILD)/selftest/check.log
 	@for item in macro_orientation macro_halo pin_sides routing_layers; do grep -q "^FAIL $$item" $(BUILD)/selftest/check.log || { echo "not refused: $$item"; exit 1; }; done
+
+# the chain check must refuse a placed layout with one flop moved from one chain into another of its domain
+check-chains-selftest: $(BUILD)/place/mps.def
+	@mkdir -p $(BUILD)/selftest
+	CHECK_DEF=$< SPOILED_DEF=$(BUILD)/selftest/chains_bad.def $(OPENROAD) tests/cases/chain_spoil.tcl > $(BUILD)/selftest/chain_spoil.log
+	! CHECK_DEF=$(BUILD)/selftest/chains_bad.def CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/selftest/chains.log
+	@grep -e '^FAIL' $(BUILD)/selftest/chains.log
+	@grep -q '^FAIL chain_balance' $(BUILD)/selftest/chains.log || { echo "not refused: chain_balance"; exit 1; }
 
 # the routed layout is read in the layout tool, whose database OpenROAD cannot read
 check-route: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef
@@ -211,6 +219,21 @@ report-selftest:
 	  grep -q "^FAIL $$item" $(BUILD)/selftest/cell_report.log || { echo "not refused: $$item"; exit 1; }; done
 	@grep -h '^FAIL' $(BUILD)/selftest/clock_report.log $(BUILD)/selftest/cell_report.log
 
+# spare cells on a layout that has them: count, area, reach, domains and chains
+spare-report: $(BUILD)/eco/mps.def
+	@CHECK_DEF=$< $(OPENROAD) scripts/spare_report.tcl > $(BUILD)/eco/spares.rpt; status=$$?; \
+	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/eco/spares.rpt; exit $$status
+
+# the report must refuse the placed layout less one cluster, which it passes whole
+spare-report-selftest: $(BUILD)/place/mps.def
+	@mkdir -p $(BUILD)/selftest
+	CHECK_DEF=$< $(OPENROAD) scripts/spare_report.tcl > $(BUILD)/selftest/spares_good.rpt || true
+	@grep -q '^PASS reach' $(BUILD)/selftest/spares_good.rpt || { echo "the placed layout misses the reach already"; exit 1; }
+	CHECK_DEF=$< SPOILED_DEF=$(BUILD)/selftest/spares_bad.def $(OPENROAD) tests/cases/spare_spoil.tcl > $(BUILD)/selftest/spare_spoil.log
+	! CHECK_DEF=$(BUILD)/selftest/spares_bad.def $(OPENROAD) scripts/spare_report.tcl > $(BUILD)/selftest/spares_bad.rpt
+	@grep -h '^FAIL' $(BUILD)/selftest/spares_bad.rpt
+	@grep -q '^FAIL reach' $(BUILD)/selftest/spares_bad.rpt || { echo "not refused: reach with a cluster taken out"; exit 1; }
+
 signoff-routed: $(BUILD)/eco/mps.def
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out build/signoff-pd$(SIGNOFF_TAG)
 
@@ -246,3 +269,4 @@ signoff: all eco1-final mps_1250-final
 include handoff.mk
 include eco1.mk
 include mps_1250.mk
+include r2.mk

@@ -27,7 +27,7 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_COPIES)): $(HANDOFF)/%: $(BUILD)/final/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/inputs.sha256: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef flow/config.tcl flow/domains.tcl flow/chains.tcl flow/handoff.tcl $(CONSTRAINTS) FORCE
+$(HANDOFF)/inputs.sha256: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef flow/config.tcl flow/domains.tcl flow/chains.tcl flow/scenes.tcl flow/handoff.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(addprefix $(HANDOFF)/,$(HANDOFF_WRITTEN)) &: $(HANDOFF)/inputs.sha256

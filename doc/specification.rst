@@ -593,6 +593,111 @@ width and spacing and a BUFx16f repeater about every 110 um, which feeds local
 trees. core_clk and net_clk reach the east end. The western sinks are padded
 to the east end's insertion.
 
+Spare cells
+~~~~~~~~~~~
+
+Layout revision 2 (level ``mps_r2``) carries clusters of spare cells, so that a
+fix after tape-out can be made in the metal layers alone. The released levels
+hold none. Every standard-cell row point lies within 20 um (Manhattan) of a
+cluster. An x1 spare that drives 20 um of wire and one pin takes about 40 ps
+at SS, so a fix through spares suits a path with that much slack.
+
+The floorplan script places the clusters, after the macros and taps and
+before the first global placement, and fixes them. It finds the bands, the
+halos, the staging channels and the rows by query and sets the grid from the
+reach:
+
+* one small cluster at mid-length in each staging channel, since no band
+  cluster reaches a channel's middle, about 18 um from either band;
+* one row of clusters at mid-depth in each band. The pitch is twice the reach
+  less the depth that the row must cover. That is half the band (8.2 um in
+  the south band, 8.7 um in the north band), or the channel ends that the
+  channel clusters miss where they lie deeper (9.5 and 9.8 um from the rows'
+  centre lines), as they do here. The grid is planned for a reach of
+  19.5 um, so that the offset of a placed cluster from its point costs
+  nothing;
+* further clusters where row points are still out of reach, in the west
+  region, beside the descriptor queue and in the match array, each on the
+  point that brings the most uncovered points within reach. No cluster is
+  placed within 5 um of the west, north or south edge, where the port
+  registers stand.
+
+On the revision's floorplan this gives 15 clusters in the south band at a
+pitch of 19.4 um, 16 in the north band at 18.2 um, 8 in the channels and 9
+further ones (3 west, 1 beside the queue, 5 in the match array), 48 in all.
+
+=================== ======= ======= =====================================================
+Function            Cluster Channel Cells (base threshold)
+=================== ======= ======= =====================================================
+NAND2               2       1       NAND2x1
+NOR2                2       2       NOR2x1
+XOR2                1       1       XOR2x2
+inverter            3       2       INVx1 (two), INVx2
+buffer              1       1       BUFx2
+AND-OR-invert 2-2   1       1       AOI22x1
+OR-AND-invert 2-2   1       1       OAI22x1
+scan flop           2       2       SDFHx1, the scan insertion's flop
+tie high, tie low   1 each  1 each  TIEHIx1, TIELOx1
+=================== ======= ======= =====================================================
+
+The content comes from two mapping trials on the revision's synthesized
+netlist (ECO 2 below, two NOR2 and two inverters, and a swap of one read-data
+bit's source, two inverters and an OAI22), so that one cluster holds either
+change. Cells are named ``spare_<cluster>_<function><n>``, with clusters
+``s00`` to ``s14``, ``n00`` to ``n15``, ``c0`` to ``c7``, ``w0`` to ``w2``,
+``q0`` and ``m0`` to ``m4``. The spares take 87 um2, which counts in the
+utilization at the floorplan and in the cell count.
+
+Every spare input is tied to its cluster's own tie-low cell, and the outputs
+are open. Spares and their tie nets are dont_touch, which keeps repair off
+them. The flops are not, because the tree builder must connect them. Each
+flop's D is tied low, its clock pin is a sink of the tree of the domain with
+most registers within the cluster's reach in release 1.2's placement, and scan
+stitching takes it into a chain of that domain like any other flop. A later
+change that uses a spare flop therefore edits no tree, and its logic stays
+scannable. On the revision, core_clk takes the flops of 39 clusters, net_clk
+those of the south band's seven eastern clusters and of the easternmost
+channel, and iommu_clk those of one north-west cluster. Each domain keeps its
+chain count, and its chains stay within one flop of each other (core_clk 1,000
+and 1,001 flops, net_clk 823 and 824).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change on the revision is made at the data inputs of the registers that it
+touches, not by rebuilding their fan-in cones, which would need functions and
+room that no cluster holds. Each change names its register, the point where
+the new value enters (the register's D pin, or the cone pin that reads a
+replaced register) and its inputs: register outputs as they stand, and decodes
+found by their truth table over the bits of an address register. The new
+value at the point is synthesized from those inputs with the spares'
+functions alone, spliced into the revision's netlist, and proved equal to the
+synthesis of the changed RTL before any layout work (``make mapping-trials``).
+
+ECO 2 (Interface chapter, section ECO 2) takes four spares:
+
+======================= ============================================= ==============================
+Register                New value at the point                        Gates
+======================= ============================================= ==============================
+PAUSE                   the cone's write-data bit 2 pin takes bit 2   one inverter and one NOR2
+                        and not bit 1 of the write data
+read data, bit 8        the D input ORed with the ID word's select,   one NOR2 and one inverter
+                        an existing net of the read decode
+======================= ============================================= ==============================
+
+The PAUSE change stays within cfg_clk (1,702 ps). Read-data bit 8 also takes
+core_clk counter registers, so it is budgeted at one core period (851 ps).
+
+The ECO stage reads the revision's routed database, puts each gate on the
+nearest unused spare of its function, measured from the pins that the gate
+joins, takes the spare's inputs off its tie net and connects it, and moves
+the changed pins to the new values. No cell is added, removed, moved or
+resized, and fill stays as it is. Every other net is held as special wiring
+while the touched nets are routed, then takes its own wiring back, so only
+the touched nets change. Timing is repaired, where needed, only with spare
+buffers, inverter pairs and wiring. A gate that falls out of use keeps its
+place with its inputs tied and counts as a spare from then on.
+
 Budgets
 -------
 

@@ -170,5 +170,8 @@ if {[info exists pin_reference]} {
   place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layers
 }
 
+# spare cells, where a level plans them
+if {[info exists spare_reach]} { source flow/spares.tcl }
+
 write_db $floorplan_dir/mps.odb
 write_def $floorplan_dir/mps.def

@@ -18,15 +18,8 @@ set ::clock_tree_built 1
 write_verilog -include_pwr_gnd $handoff_dir/mps_physical.v
 
 # both modes, written out flat
-read_spef $eco_dir/mps.spef
-read_sdc -mode func $func_sdc
-set_mode shift
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_typical -mode shift -liberty $typical_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
-read_spef $eco_dir/mps.spef
-read_sdc -mode shift $shift_sdc
-set_mode func
+set extraction $eco_dir/mps.spef
+source flow/scenes.tcl
 foreach mode {func shift} {
   write_sdc -mode $mode -map_hpins $handoff_dir/mps_$mode.sdc
 }

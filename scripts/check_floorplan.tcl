@@ -165,6 +165,7 @@ if {$stage eq "place"} {
   set chains 0
   set faults {}
   set stitched 0
+  set lengths [dict create]
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     if {$bterm eq "NULL"} { lappend faults "scan_in\[$chain\] missing"; continue }
@@ -183,11 +184,27 @@ if {$stage eq "place"} {
     if {$last ne "" && [first_sync_stage $last $asynchronous_inputs]} { lappend faults "chain $chain ends on [$last getName]" }
     incr chains
     incr stitched $length
+    dict lappend lengths [lindex [dict keys $domains] 0] $length
   }
   set scan_flops [llength [lsearch -all -glob [lmap inst $cells { [$inst getMaster] getName }] SDFH*]]
   set plain_flops [llength [lsearch -all -glob [lmap inst $cells { [$inst getMaster] getName }] DFF*]]
   report scan_chains [expr {$chains == $scan_chain_count && ![llength $faults] && $stitched == $scan_flops && $plain_flops == 0}] \
     "$chains chains, $stitched of $scan_flops scan flops stitched, $plain_flops plain flops [join $faults {, }]"
+
+  # each domain keeps the chain count of the table, with its chains within one flop of each other
+  source $scan_chain_table
+  set uneven {}
+  foreach domain [lsort -unique $scan_chain_clocks] {
+    set domain_lengths [expr {[dict exists $lengths $domain] ? [dict get $lengths $domain] : {}}]
+    set listed [llength [lsearch -all $scan_chain_clocks $domain]]
+    if {[llength $domain_lengths] != $listed} {
+      lappend uneven "$domain [llength $domain_lengths] chains of $listed"
+    } elseif {[tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths] > 1} {
+      lappend uneven "$domain [lsort -integer $domain_lengths]"
+    }
+  }
+  report chain_balance [expr {![llength $uneven]}] \
+    "[join [lmap {domain domain_lengths} $lengths { format "%s %s" $domain [lsort -integer -unique $domain_lengths] }] {, }] [join $uneven {, }]"
 }
 
 puts "$failures failed"

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # Each group runs its steps in order and the groups run side by side. Every layout stage runs at four threads,
-# so the block's and the grade's flows take eight cores together and the benches the rest.
+# so the block's, the grade's and the revision's flows take twelve cores together and the benches the rest.
 prepare="make floorplan build/mps_eco1/design.json build/mps_1250/design.json"
 function_steps=(
   "function:make signoff-function"
@@ -18,6 +18,7 @@ function_steps=(
 )
 block_steps=(
   "flow:make flow"
+  "eco1-flow:make eco1"
   "early:make signoff-early"
   "equivalence:make equivalence"
   "scan-shift:make scan-shift"
@@ -25,11 +26,27 @@ block_steps=(
   "floorplan:make check-floorplan"
   "route:make check-route"
   "route-selftest:make check-route-selftest"
+  "chains-selftest:make check-chains-selftest"
   "scan-shift-selftest:make scan-shift-selftest"
   "xcheck-selftest:make xcheck-selftest"
-  "eco1-flow:make eco1"
   "eco1-route:make eco1-route"
   "eco1-equivalence:make eco1-equivalence"
+)
+# layout revision 2 takes each spare cluster's flop domain from release 1.2's layout, so it starts once ECO 1's
+# stage has run
+revision_steps=(
+  "mapping-trials:make mapping-trials R2_INPUTS="
+  "mps_r2-flow:make mps_r2-flow R2_INPUTS="
+  "mps_r2-floorplan:make mps_r2-check-floorplan R2_INPUTS="
+  "mps_r2-spares:make mps_r2-spare-report R2_INPUTS="
+  "spare-report-selftest:make mps_r2-spare-report-selftest R2_INPUTS="
+  "mps_r2-route:make mps_r2-check-route R2_INPUTS="
+  "mps_r2-equivalence:make mps_r2-equivalence R2_INPUTS="
+  "eco2-flow:make eco2 R2_INPUTS="
+  "eco2-route:make eco2-route"
+  "eco2-equivalence:make eco2-equivalence"
+  "eco2-function:make eco2-signoff-function"
+  "eco2-bench-unpatched:make eco2-bench-unpatched"
 )
 grade_steps=(
   "mps_1250-flow:make mps_1250-flow GRADE_INPUTS="
@@ -66,12 +83,20 @@ fi
 run_steps "${function_steps[@]}" &
 run_steps "${block_steps[@]}" &
 run_steps "${grade_steps[@]}" &
+{
+  while [ ! -f build/ci/eco1-flow.result ]; do sleep 10; done
+  if grep -q '^PASS' build/ci/eco1-flow.result; then
+    run_steps "${revision_steps[@]}"
+  else
+    for entry in "${revision_steps[@]}"; do echo "FAIL ${entry%%:*} (ECO 1's layout is missing)" | tee "build/ci/${entry%%:*}.result"; done
+  fi
+} &
 wait
 
 passed=0
 failed=0
 failures=""
-for entry in "${function_steps[@]}" "${block_steps[@]}" "${grade_steps[@]}"; do
+for entry in "${function_steps[@]}" "${block_steps[@]}" "${grade_steps[@]}" "${revision_steps[@]}"; do
   name="${entry%%:*}"
   if grep -q '^PASS' "build/ci/$name.result" 2>/dev/null; then
     passed=$((passed + 1))
