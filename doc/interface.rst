@@ -156,7 +156,8 @@ Offset  Name              Access Reset    Fields
 ======= ================= ====== ======== ============================================================
 
 ECO 1 adds fields to ID, STATUS, EVENTS and IRQ_ENABLE, as section ECO 1
-below gives.
+below gives. ECO 2 changes the ID version and what a CONTROL write
+with STOP set loads into PAUSE, as section ECO 2 below gives.
 
 Counters are 32 bits and wrap. PAGES_SENT counts a page once its buffer is
 freed, which the core sees a few cycles after its last beat. Pages discarded
@@ -646,4 +647,93 @@ STOP while pages are in the block            STOP ends the pass as Pass control 
                                              left, including words whose AtomicSwaps were outstanding at STOP.
 PAUSE while pages are in the block           PAUSE after PASS_DONE has no effect on draining. PAUSE during a
                                              pass keeps PASS_ACTIVE at 1, so IDLE stays 0.
+============================================ =================================================================
+
+ECO 2: STOP clears PAUSE
+------------------------
+
+This section belongs to ECO 2, which is built on ECO 1, and describes the
+block as that ECO builds it. Before ECO 2 every CONTROL write loads PAUSE from
+its bit 2. A STOP written as a read-modify-write of CONTROL while PAUSE is 1
+(0x6) therefore leaves the pass paused, and with a landed word holding a set
+bit the pass stays active until PAUSE is written 0. ECO 2 makes a write with
+STOP set load PAUSE with 0, so that a stopped pass drains and ends with no
+second write.
+
+Registers
+~~~~~~~~~
+
+Every other field keeps its meaning, reset value and access, as ECO 1 gives
+them.
+
+======= =========== ====== ===== ===================================================================
+Offset  Register    Access Reset Field
+======= =========== ====== ===== ===================================================================
+0x000   ID          RO           [15:8] version 0x03
+0x004   CONTROL     RW     0     [2] PAUSE: a write with STOP ([1]) set loads 0, whatever its bit 2
+======= =========== ====== ===== ===================================================================
+
+CONTROL acts only when csr_wstrb[0] is set, as before. A write without STOP
+loads PAUSE from bit 2, and START and STOP act as Pass control gives. After a
+write with STOP set, CONTROL reads 0 until PAUSE is written 1 again. The other
+rows of this chapter hold as they stand, and ECO 1's section holds for IDLE
+and DRAINED: a stopped pass that has drained sets PASS_DONE and then DRAINED.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+Each row below restates a row of this chapter that ECO 2 changes. PAUSE kept
+at 1 means the write carries bit 2 set, as a read-modify-write of CONTROL
+while paused gives.
+
+============================================ =================================================================
+Case                                         Outcome
+============================================ =================================================================
+STOP while PAUSE is 1                        Restates the row of Where requests meet. The write with STOP
+                                             loads PAUSE with 0, also when it keeps bit 2 at 1 (0x6). The pass
+                                             ends as Pass control gives for STOP: words whose AtomicSwaps are
+                                             outstanding land, every landed word is walked to its last set
+                                             bit, and PASS_ACTIVE falls and PASS_DONE is set with no further
+                                             write, whether or not a landed word holds a set bit. CONTROL then
+                                             reads 0.
+STOP while pages are in the block            Restates ECO 1's row under Where requests meet of ECO 1: idle
+                                             status and drained event. STOP ends the pass as Pass control
+                                             gives, also when it is written with PAUSE kept at 1, once the
+                                             words whose AtomicSwaps were outstanding at STOP have landed and
+                                             been walked, with no second write. IDLE rises once the pages of
+                                             every landed word have left, including words whose AtomicSwaps
+                                             were outstanding at STOP, and DRAINED is then set.
+START, STOP and PAUSE in one write           Restates START and STOP in one write under Pass control. The
+                                             current pass stops and the new start stays pending. PAUSE is
+                                             loaded with 0, so the new pass starts unpaused once the current
+                                             one has ended, and sweeps its window.
+STOP meeting an AtomicSwap prepared but not  Restates the rows STOP and PAUSE of the table under AtomicSwaps.
+yet offered, while PAUSE is 1                The request waiting inside is withdrawn and its ID freed; it is
+                                             never offered, and its bitmap word keeps its bits for a later
+                                             pass. The swap on offer is held to its handshakes and lands.
+                                             PAUSE is 0 from the write on, so the pass walks that word and
+                                             ends once it has landed, with no second write.
+============================================ =================================================================
+
+The outcomes below do not change. The first is written out in its own words,
+because the row it referred to changes.
+
+============================================ =================================================================
+Case                                         Outcome
+============================================ =================================================================
+PAUSE when no AtomicSwap is left to issue at Unchanged, with no STOP written; the row of Where requests meet
+the end of the window                        gave it as STOP while PAUSE is 1, which ECO 2 changes. The landed
+                                             words are walked up to their first set bit. The pass ends while
+                                             paused only if no landed word holds a set bit. Otherwise
+                                             PASS_ACTIVE stays 1, and IDLE 0, until PAUSE is written 0; the
+                                             pass then goes on from the next bit and ends.
+register reset and a CONTROL write, one      Unchanged. cfg_rst_n falls in the cfg_clk cycle two before the
+cycle                                        write's handshake, so that the reset clears the registers at the
+                                             edge at which the write would act, the edge after the handshake,
+                                             at which csr_bvalid would rise. The write is dropped and no
+                                             response is offered, as for a response waiting at a register
+                                             reset under Where requests meet. PAUSE is cleared by the reset
+                                             and no START or STOP of the write is seen, as Resets gives for
+                                             cfg_rst_n. A write of 0x6 thus leaves PAUSE at 0 and a paused
+                                             pass going on unpaused to the end of its window, as before ECO 2.
 ============================================ =================================================================
