@@ -404,7 +404,10 @@ foreach key [array names head] { set drive($key) $head($key) }
 legalize
 
 # western taps padded to the latest
+# A level can stop its taps a whole pad short of the target, so that the tap's size adds the rest. The default
+# half pad can overshoot by nearly half a pad on a lightly loaded tap, which extraction makes later still.
 foreach clock $trunk_clocks {
+  set share($clock) [expr {[info exists tap_pad_shares] && [dict exists $tap_pad_shares $clock] ? [dict get $tap_pad_shares $clock] : 0.5}]
   set latest($clock) 0.0
   for {set tap 0} {$tap < $taps} {incr tap} {
     if {![info exists head($clock,$tap)]} {
@@ -415,7 +418,7 @@ foreach clock $trunk_clocks {
     if {[llength $pins($clock,$tap)]} { set latest($clock) [expr {max($latest($clock), [mean_arrival $pins($clock,$tap)])}] }
   }
   for {set tap 0} {$tap < $taps} {incr tap} {
-    if {[llength $pins($clock,$tap)]} { set pads($clock,$tap) [pad $clock $tap $pins($clock,$tap) $latest($clock)] }
+    if {[llength $pins($clock,$tap)]} { set pads($clock,$tap) [pad $clock $tap $pins($clock,$tap) $latest($clock) $share($clock)] }
   }
 }
 legalize
@@ -530,15 +533,17 @@ foreach clock $trunk_clocks {
 # the short trees padded to core_clk's registers
 # cfg_clk is timed with core_clk, and in shift mode scan_clk reaches every domain through its own tree,
 # so paths between domains would otherwise start 240 ps early and need hold buffers.
+# A level can aim a short tree at an offset from them, to keep another layout's arrival at its port registers.
 set short_clocks {cfg_clk iommu_clk}
 foreach clock $short_clocks {
+  set root_target($clock) [expr {$register_mean(core_clk) + ([info exists root_offsets] && [dict exists $root_offsets $clock] ? [dict get $root_offsets $clock] : 0.0)}]
   set pins($clock,root) [register_pins [[$head($clock,root) findITerm Y] getNet]]
-  set pads($clock,root) [pad $clock root $pins($clock,root) $register_mean(core_clk)]
+  set pads($clock,root) [pad $clock root $pins($clock,root) $root_target($clock)]
 }
 legalize
 foreach clock $short_clocks {
-  lassign [trim $clock root $pins($clock,root) $register_mean(core_clk) $tap_sizes] size arrival
-  puts [format "%s root: %d registers, %d pads, %s, mean arrival %.1f ps against %.1f ps" $clock [llength $pins($clock,root)] $pads($clock,root) $size $arrival $register_mean(core_clk)]
+  lassign [trim $clock root $pins($clock,root) $root_target($clock) $tap_sizes] size arrival
+  puts [format "%s root: %d registers, %d pads, %s, mean arrival %.1f ps against %.1f ps" $clock [llength $pins($clock,root)] $pads($clock,root) $size $arrival $root_target($clock)]
 }
 
 foreach inst [$block getInsts] {

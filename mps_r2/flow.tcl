@@ -29,3 +29,13 @@ set spare_small_cluster {
   inv INVx1_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 1 aoi AOI22x1_ASAP7_75t_R 1 oai OAI22x1_ASAP7_75t_R 1
   flop SDFHx1_ASAP7_75t_R 2 tiehi TIEHIx1_ASAP7_75t_R 1 tielo TIELOx1_ASAP7_75t_R 1
 }
+
+# clock tree
+# With the spares in place, net_clk's western tap held 24 registers and took a tenth pad that overshot the
+# eastern taps by 5 ps as estimated and 16 ps as extracted, which left net_clk's skew at 63.8 ps. Its taps stop
+# a whole pad short and let the tap's size add the rest.
+set tap_pad_shares {net_clk 1.0}
+# Release 1.2's iommu_clk root took an eleventh pad that left it 7 ps after core_clk's mean, and the chip's tree
+# is balanced to that arrival at the dlog_ port registers. Aimed at core_clk's mean, the revision's came 12 ps
+# earlier at SS, outside the 10 ps that the chip allows, so the root aims 8 ps after core_clk's mean.
+set root_offsets {iommu_clk 8.0}
