@@ -50,6 +50,46 @@ open(sys.argv[2], "w").write(head + separator + body)
 EOF
 }
 
+# Spare flops come off the layout's copy, tied low. Their outputs must reach only scan inputs, through
+# buffers, which scan_en = 0 holds off, or the copy is refused; they have no partner in the synthesis.
+without_spare_flops() {
+  python3 - "$1" <<'EOF'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+cells = {}
+loads = {}
+for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);\n", text, re.S | re.M):
+    master, name, body = match.groups()
+    if master in ("module", "input", "output", "wire", "assign"):
+        continue
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+    cells[name] = (master, pins, match.start(), match.end())
+    for pin, net in pins.items():
+        loads.setdefault(net, []).append((name, pin))
+spares = [name for name, (master, pins, _, _) in cells.items() if re.fullmatch(r"spare_\w+_flop\d+", name) and master.startswith("SDF")]
+for name in spares:
+    pending = [cells[name][1]["QN"]]
+    while pending:
+        net = pending.pop()
+        for load, pin in loads.get(net, []):
+            master, pins, _, _ = cells[load]
+            if load == name or pin in ("SI", "Y", "QN", "CON", "SN"):
+                continue
+            if master.startswith(("BUF", "HB")) and pin == "A":
+                pending.append(pins["Y"])
+                continue
+            sys.exit(f"spare flop {name} reaches {load}/{pin}")
+for name in sorted(spares, key=lambda spare: -cells[spare][2]):
+    master, pins, start, end = cells[name]
+    text = text[:start] + "\n" + text[end:]
+ties = "".join(f"  assign {cells[name][1]['QN']} = 1'b0;\n" for name in spares)
+text = re.sub(r"\bendmodule\s*$", ties + "endmodule\n", text)
+open(path, "w").write(text)
+print(len(spares))
+EOF
+}
+
 # every clock is listed; scan_clk reaches no register while scan_mode is 0
 write_job() {
   {
@@ -142,6 +182,9 @@ if [ "$(realpath "$netlist")" != "$(realpath "$synthesized")" ]; then
   without_scan_out "$synthesized" "$work/layout/in/synth.v" 2> "$work/layout/prepare.log" \
     && without_scan_out "$netlist" "$work/layout/in/layout.v" 2>> "$work/layout/prepare.log" \
     || { echo "FAIL equivalence: $netlist has no scan_out port"; exit 6; }
+  spares=$(without_spare_flops "$work/layout/in/layout.v" 2>> "$work/layout/prepare.log") \
+    || { echo "FAIL equivalence: a spare flop of $netlist reaches more than scan inputs, see $work/layout/prepare.log"; exit 6; }
+  [ "$spares" -gt 0 ] && echo "layout spare flops tied low in the copy: $spares" >> "$work/summary.txt"
   # An ECO's netlist keeps the base's data cones of registers behind clock gates, where the patched synthesis
   # may differ while the gate is closed, so its comparison takes each library clock gate as the enable it is.
   (cd "$work/layout" && { printf 'registers: paired\ncloned_gates: allow\ngolden_x: free\n'; \

@@ -1,6 +1,7 @@
 #!/bin/bash
-# The equivalence check must disprove a synthesized netlist with one gate changed (exit 1), and must
-# fail on a layout netlist with one gate changed, naming that gate.
+# The equivalence check must disprove a synthesized netlist with one gate changed (exit 1), must fail on a
+# layout netlist with one gate changed, naming that gate, and on a layout with spares must refuse a spare flop
+# wired to a functional pin.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 build=${BUILD:-build/mps}
@@ -39,6 +40,28 @@ if layout=$(tools/layout_netlist.sh); then
     verdicts+=("layout netlist not proved, $output first among the points that differ (exit $status)")
   else
     verdicts+=("layout netlist: exit $status without $gate as a suspect")
+    failures=$((failures + 1))
+  fi
+fi
+
+# a layout with spare flops: one of them wired to a functional pin must be refused before any proof
+if [ -n "${layout:-}" ] && grep -q -E '^ *SDF[A-Za-z0-9_]+ +spare_[a-z0-9]+_flop0 ' "$layout"; then
+  python3 - "$layout" "$cases/layout_spare.v" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+flop = re.search(r"^ *SDF\w+ +(spare_[a-z0-9]+_flop0) *\((.*?)\);", text, re.S | re.M)
+qn = re.search(r"\.QN\(([^()]*)\)", flop.group(2)).group(1).strip()
+gate = re.search(r"^ *NAND2\w+ +(?!spare_)(\S+) *\((.*?)\.A\(([^()]*)\)", text, re.S | re.M)
+start, end = gate.span(3)
+open(sys.argv[2], "w").write(text[:start] + qn + text[end:])
+EOF
+  tools/equivalence.sh "$cases/layout_spare.v" "$work/spare" > "$cases/layout_spare.log"
+  status=$?
+  sed 's/^/  /' "$cases/layout_spare.log"
+  if [ $status -eq 6 ] && grep -q "a spare flop of" "$cases/layout_spare.log"; then
+    verdicts+=("spare flop on a functional pin refused")
+  else
+    verdicts+=("spare flop on a functional pin: exit $status where the copy was due to be refused")
     failures=$((failures + 1))
   fi
 fi
