@@ -66,10 +66,13 @@ endif
 # synthesis. ECO 2 is one; a swap of one read-data bit's source is the other, which sizes the clusters too.
 ECO_LEFS := $(filter-out %tech_1x_201209.lef,$(KIT_LEFS))
 define mapping_trial
-$(1)/map/anchors.json: $(R2)/synth/mps.v $(2) scripts/eco_map.py scripts/eco_cones.py
+$(1)/map/inputs.sha256: $(R2)/synth/mps.v $(2) scripts/eco_map.py scripts/eco_cones.py tools/eco_map.tcl FORCE
+	$$(call content_stamp)
+
+$(1)/map/anchors.json: $(1)/map/inputs.sha256
 	python3 scripts/eco_map.py plan $(R2)/synth/mps.v $(2) --lef $(ECO_LEFS) --liberty $(ECO1_LIBERTY) --out $(1)/map
 
-$(1)/map/trial.v $(1)/map/edits.tcl $(1)/map/map.rpt &: $(1)/map/anchors.json tools/eco_map.tcl
+$(1)/map/trial.v $(1)/map/edits.tcl $(1)/map/map.rpt &: $(1)/map/anchors.json
 	for change in $$$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))))' $(1)/map/anchors.json); do \
 	  $$(call map_change,$(1)/map/$$$$change.mapped.v,$(1)/map/$$$$change.v,eco_$$$$change,$(1)/map/$$$$change.log) || exit 1; \
 	done
@@ -139,7 +142,7 @@ eco2-final: eco2
 mps_r2-checks: $(R2_INPUTS) $(GRADE_PORT_REFERENCE)
 	@status=0; \
 	$(R2_MAKE) PORT_REFERENCE="$(GRADE_PORT_REFERENCE)" cell-report clock-report || status=1; \
-	for check in check-floorplan check-route scan-shift xcheck equivalence spare-report spare-report-selftest; do \
+	for check in check-floorplan check-route scan-shift xcheck equivalence equivalence-selftest spare-report spare-report-selftest; do \
 	  $(R2_MAKE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -148,7 +151,7 @@ mps_r2-picture: $(R2)/eco/mps.def
 	CHECK_DEF=$< PICTURE=$(R2)/eco/mps_routed.png $(OPENROAD) scripts/layout_picture.tcl > $(R2)/eco/picture.log
 	convert $(R2)/eco/mps_routed.png -resize 1400x -colors 64 runs/mps_r2_routed.png
 
-# checks of ECO 2's layout, made by the base rules in its folder
+# checks of ECO 2's layout, made by the base rules in its folder; its chains are the revision's
 .PHONY: eco2-route eco2-equivalence eco2-equivalence-unpatched eco2-checks eco2-handoff eco2-handoff-check eco2-picture
 eco2-route: eco2
 	$(ECO2_MAKE) LEVEL=mps_r2_eco2 check-route
@@ -162,11 +165,11 @@ eco2-equivalence-unpatched: eco2
 	@BUILD=$(ECO2) SYNTH_NETLIST=$(R2)/synth/mps.v DESIGN=$(ECO1)/design.json CHECK_NAME=eco2-equivalence-unpatched \
 	  tools/equivalence_unpatched.sh build/dv/equivalence-eco2-unpatched
 
-eco2-checks: eco2-final $(R2_INPUTS)
+eco2-checks: eco2-final $(GRADE_PORT_REFERENCE)
 	@status=0; \
-	$(ECO2_MAKE) PORT_REFERENCE="$(R2)/eco/clocks_slow.rpt $(R2)/eco/clocks_fast.rpt" cell-report clock-report || status=1; \
+	$(ECO2_MAKE) PORT_REFERENCE="$(GRADE_PORT_REFERENCE)" cell-report clock-report || status=1; \
 	$(MAKE) --no-print-directory eco2-route eco2-equivalence eco2-equivalence-unpatched || status=1; \
-	$(ECO2_MAKE) scan-shift || status=1; \
+	SCAN_REPORT=$(R2)/scan/scan.log $(ECO2_MAKE) scan-shift || status=1; \
 	BUILD=$(ECO2) DESIGN=$(ECO2)/design.json tools/gate_simulation.sh xcheck $(ECO2)/final/mps.v build/dv/xcheck-eco2 || status=1; \
 	$(ECO2_MAKE) spare-report || status=1; \
 	exit $$status

@@ -706,3 +706,61 @@ ECO reset table and the clock tree stage. It worked cases through them and found
      - The trunk report on the grade with held trunks and on two builds with the placement density
        moved, the clock report on each (``runs/grade-1250-trunks.rst``), and the block's and ECO 1's
        unchanged DEF hashes in the release's sign-off run.
+
+Release 1.5
+-----------
+
+The plan for release 1.5 (layout revision 2 with spare cells, and ECO 2 in metal only) was reviewed
+once after release 1.4, given the requirements, the plan, the Interface chapter, the register RTL
+and ECO 1's configuration and records. It worked cases through them and found SP-1 to SP-4. It also
+recomputed the utilization, the cell ceiling, the threshold share, the hold-buffer area, skew and
+insertion with spare flops as sinks, and the sign-off and CI times, and found them within budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - One row of clusters at a 30 um pitch leaves band-edge row points 23.4 um from a cluster,
+       a staging channel's middle at least 29.7 um from any cluster outside the channels, and the
+       match array without a cluster. An x1 spare over 30 um takes about 50 ps at SS, more than the
+       slack of the worst core paths.
+     - serious
+     - The floorplan derives the grid by query from a 20 um reach: a small cluster in each staging
+       channel, one band row whose pitch follows from the depth it must reach, and further clusters
+       where points are still out of reach. The spare report fails beyond the reach.
+     - The spare report on the revision's routed layout, and its refusal of the placed layout with
+       one cluster taken out (``make mps_r2-spare-report-selftest``), in the run record Spare
+       cells.
+   * - SP-2
+     - Every CONTROL write loads PAUSE from bit 2, so a STOP written as 0x2 already clears PAUSE
+       on the revision, and a register reset in the cycle of a write of 0x6 drops the write on both
+       RTLs. Cases of those meets could not fail on the revision, and two rows would change meaning
+       unlisted.
+     - serious
+     - ECO 2 is stated as STOP loading PAUSE with 0 whatever its bit 2. The Interface chapter's
+       ECO 2 section restates each changed row and writes out the unchanged ones. Only cases whose
+       outcome at the pins changes must fail on the revision; the reset case passes on both.
+     - ``make eco2-bench-unpatched``, and the ECO 2 bench at its level's sign-off.
+   * - SP-3
+     - ECO 1's cone method would rebuild the whole read-data bit 8 mux for the ID version (ten
+       sources, 20 to 25 gates of AND4 and AND5), functions that no spare has, spread over at
+       least five clusters. Its counter sources are core_clk registers, so its budget is 851 ps.
+     - serious
+     - The change is made at the two registers' data inputs, synthesis restricted to the spares'
+       functions maps it, equivalence proves it, and the mapping is tried on the revision's netlist
+       before its layout, which sets the cluster content. The read-data bit is budgeted at 851 ps.
+     - ``make mapping-trials`` (ECO 2 and a read-data source swap, both proved), the equivalence
+       check of ECO 2's layout, and its sign-off slack (run record ECO 2).
+   * - SP-4
+     - The released chains hold 301 to 995 flops by domain, so chains balanced within one flop
+       across all 16 cannot hold.
+     - minor
+     - Each domain keeps its chain count, and its chains stay within one flop of each other.
+     - The floorplan gate's chain balance item, its refusal of a layout with one flop moved between
+       chains (``make check-chains-selftest``), and scan shift through every chain of the revision.

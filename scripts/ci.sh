@@ -42,6 +42,7 @@ revision_steps=(
   "spare-report-selftest:make mps_r2-spare-report-selftest R2_INPUTS="
   "mps_r2-route:make mps_r2-check-route R2_INPUTS="
   "mps_r2-equivalence:make mps_r2-equivalence R2_INPUTS="
+  "mps_r2-equivalence-selftest:make mps_r2-equivalence-selftest R2_INPUTS="
   "eco2-flow:make eco2 R2_INPUTS="
   "eco2-route:make eco2-route"
   "eco2-equivalence:make eco2-equivalence"
