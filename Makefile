@@ -23,7 +23,7 @@ KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATF
   $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: all synth floorplan pdn scan place cts route eco final flow model sim signoff-function signoff-early signoff-routed check-floorplan check-floorplan-selftest check-chains-selftest spare-report spare-report-selftest check-route check-route-selftest clock-report cell-report report-selftest picture picture-routed start-states ci FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final flow model sim signoff-function signoff-early signoff-routed check-floorplan check-floorplan-selftest check-chains-selftest spare-report spare-report-selftest check-route check-route-selftest signoff signoff-record clock-report cell-report report-selftest picture picture-routed start-states ci FORCE
 .DEFAULT_GOAL := all
 
 all: final
@@ -255,18 +255,38 @@ start-states:
 ci:
 	scripts/ci.sh
 
-# the whole sign-off: the block, ECO 1 and the speed grade from a clean build to GDS, the command on each, then the
-# project's own checks
-signoff: all eco1-final mps_1250-final
-	signoff run signoff/mps.toml --record --out build/signoff/mps; \
-	status=$$?; \
-	$(MAKE) cell-report clock-report scan-shift xcheck equivalence check-floorplan check-route start-states || status=1; \
-	signoff run signoff/mps_eco1.toml --record --out build/signoff/mps_eco1 || status=1; \
-	$(MAKE) eco1-checks eco1-bench-unpatched || status=1; \
-	signoff run signoff/mps_1250.toml --record --out build/signoff/mps_1250 || status=1; \
-	$(MAKE) mps_1250-checks || status=1; \
-	exit $$status
 include handoff.mk
 include eco1.mk
 include mps_1250.mk
 include r2.mk
+
+# The whole sign-off: the five levels from a clean build to GDS, then the command on each level with the
+# project's own checks after it, one lane a level side by side at three cores a run. The runs compare their
+# figures with runs/signoff.csv; SIGNOFF_BARS=--release applies the release bars too. signoff-record renews
+# the figures, one level after another, since every run rewrites the file.
+SIGNOFF_BARS ?=
+SIGNOFF_LANES := mps mps_eco1 mps_1250 mps_r2 mps_r2_eco2
+lane_checks_mps := cell-report clock-report scan-shift xcheck equivalence check-floorplan check-route start-states
+lane_checks_mps_eco1 := eco1-checks eco1-bench-unpatched
+lane_checks_mps_1250 := mps_1250-checks
+lane_checks_mps_r2 := mps_r2-checks mps_r2-handoff-check mapping-trials
+lane_checks_mps_r2_eco2 := eco2-checks eco2-bench-unpatched eco2-handoff-check
+
+# what several lanes read is made before they start
+SIGNOFF_SHARED = $(GRADE_PORT_REFERENCE) $(ECO1)/unpatched.json $(ECO2)/unpatched.json $(ECO2)/synth/mps.v \
+  $(ECO2)/map/trial.v $(R2)/trial/synth/mps.v $(R2)/trial/map/trial.v
+
+signoff: all eco1-final mps_1250-final mps_r2-final eco2-final $(SIGNOFF_SHARED)
+	@mkdir -p build/signoff
+	@$(foreach lane,$(SIGNOFF_LANES),{ signoff run signoff/$(lane).toml -j 3 $(SIGNOFF_BARS) --out build/signoff/$(lane); status=$$?; \
+	  $(MAKE) $(lane_checks_$(lane)) || status=1; echo $$status > build/signoff/lane-$(lane).status; } \
+	  > build/signoff/lane-$(lane).log 2>&1 &) wait
+	@status=0; for lane in $(SIGNOFF_LANES); do \
+	  grep -h -e '^SIGNOFF' -e '^PASS ' -e '^FAIL ' build/signoff/lane-$$lane.log; \
+	  [ "$$(cat build/signoff/lane-$$lane.status)" = 0 ] || { echo "lane $$lane failed"; status=1; }; \
+	done; exit $$status
+
+signoff-record: all eco1-final mps_1250-final mps_r2-final eco2-final
+	for level in mps mps_eco1 mps_1250 mps_r2 mps_r2_eco2; do \
+	  signoff run signoff/$$level.toml --record --out build/signoff/$$level || exit 1; \
+	done

@@ -433,6 +433,88 @@ The grade's insertion and skew at the clock pins and its scheduled groups are gi
 run record. Its sign-off is open only for the bench's errors test, which does not reach one of the
 cases it requires at 800 ps (Known limitations).
 
+Layout revision 2
+-----------------
+
+Level ``mps_r2`` is release 1.2's function (the released RTL with ECO 1's patch, ID version 0x02)
+placed and routed again at the block's limits, with 48 clusters of spare cells for a later fix in
+metal only. The outline, the pins, their order and the macro row are release 1.2's, so the chip
+takes the revision in the same slot. ``make mps_r2-handoff`` writes its views to
+``build/mps_r2/handoff/`` with the same files as the block's, and ``make mps_r2-handoff-check``
+reads them back.
+
+The spares stand in rows at mid-depth of the north and south bands, in each staging channel and in
+the west region, beside the descriptor queue and in the match array, so that every row point lies
+within 20 um of a cluster (Specification, section Spare cells). Each cluster holds NAND2, NOR2, XOR2,
+AOI22, OAI22, inverters, a buffer, two scan flops and its own tie cells, all of the regular
+threshold, 87 um2 in all. Spare inputs are tied low and their outputs are open. The spare flops are
+sinks of the clock trees (core_clk for 39 clusters, net_clk for 8, iommu_clk for one) and sit on
+the scan chains of their domains, which lengthens the chains:
+
+======== =========== ================
+Chains   Clock       Flops per chain
+======== =========== ================
+0 to 9   core_clk    1,000 or 1,001
+10       cfg_clk     301
+11       iommu_clk   347
+12 to 15 net_clk     823 or 824
+======== =========== ================
+
+A fix on the revision takes spares near the registers that it changes and connects them in the
+metal layers; the spare flops' clocks need no change. The revision's port registers keep release
+1.2's mean clock arrivals within 10 ps:
+
+.. list-table:: Mean clock arrival at the port registers, ps
+   :header-rows: 1
+   :widths: 12 12 10 14 14 14 14
+
+   * - Interface
+     - Clock
+     - Registers
+     - Release 1.2, SS
+     - Revision 2, SS
+     - Release 1.2, FF
+     - Revision 2, FF
+   * - ``hfi_``
+     - core_clk
+     - 709
+     - 303.5
+     - 309.3
+     - 206.3
+     - 211.4
+   * - ``dlog_``
+     - iommu_clk
+     - 329
+     - 327.9
+     - 330.0
+     - 211.6
+     - 211.9
+   * - ``strm_``
+     - net_clk
+     - 525
+     - 281.5
+     - 283.7
+     - 194.3
+     - 195.9
+   * - ``csr_``
+     - cfg_clk
+     - 99
+     - 327.7
+     - 326.5
+     - 210.7
+     - 210.1
+
+ECO 2
+-----
+
+Level ``mps_r2_eco2`` is ECO 2 on the revision's routed database, made in metal only: four spares
+are reconnected and eleven nets rerouted, and no cell, fill or tree buffer is added, removed, moved
+or resized. A CONTROL write with STOP set loads PAUSE with 0, and ID[15:8] reads 0x03 (Interface
+chapter, section ECO 2). Software that stops a paused pass by a read-modify-write of CONTROL no longer
+needs a second write to clear PAUSE. The ports, pins, clock arrivals and scan chains are the
+revision's. ``make eco2-handoff`` and ``make eco2-handoff-check`` write and read back its views in
+``build/mps_r2_eco2/handoff/``.
+
 Known limitations
 -----------------
 

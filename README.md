@@ -55,7 +55,10 @@ Known weaknesses, which fail no check:
 - The start-state runs take the eight tests without resets from one random state each and the four reset tests from three.
 - ECO 1's cone cells all take the strongest super-low-threshold size of their function, which the tree over the slots into IDLE needed; none was sized down where it has slack (57 um2 of cell area).
 - The outer bounds of the two reset windows (core cycles 1 and 6, net cycle -1) rest on a synchronizer that resolves late, which simulation cannot show; the bench checks them only where simulation resolves early.
-- One ECO case, `stop_while_draining`, waits for an AtomicSwap in flight at STOP, which the fabric's random ready and latency make very likely but not certain. If every word were swapped first, the case would fail with no AtomicSwap outstanding.
+- Layout revision 2 has no spare flop on cfg_clk: the domain with most registers within reach of each cluster is core_clk, net_clk or iommu_clk everywhere, so a metal fix that needs a new cfg_clk register has no spare of that domain (`runs/spares.rst`).
+- The revision's west clusters reach their farthest row points at 19.25 to 19.41 um, 0.6 um inside the 20 um reach.
+- The revision's worst setup path, `strm_ready` into the framer's eastern stream registers, keeps 9.0 ps at SS; net_clk's tree there is about 55 ps ahead of its mean, against which the port budget counts.
+- ECO 2's same-cycle register-reset case runs only the exact cycle at which the reset meets the write, not the cycles either side.
 
 ## Build and test
 
@@ -70,7 +73,7 @@ Known weaknesses, which fail no check:
 | `make signoff-function` | bench, coverage and mutants through the sign-off command |
 | `make check-route` | gates the routed layout: macros, supply pins, grid, opens, router violations, constraints, and any negative slack not listed in `signoff/pending` for the level (`LEVEL:slack:ITEM`) |
 | `make model` | runs the protocol models (outside CI; needs rumur) |
-| `make signoff` | rebuilds the block, ECO 1 and the speed grade from a clean checkout to GDS and runs sign-off on each and the project's own checks (outside CI) |
+| `make signoff` | rebuilds the five levels from a clean checkout to GDS and runs sign-off on each with the project's own checks, in three lanes side by side; `SIGNOFF_BARS=--release` adds the release bars (outside CI) |
 | `make eco1` | ECO 1: patches a copy of the sources, synthesizes it, and runs the ECO stage on the routed release database |
 | `make eco1-final`, `make eco1-handoff`, `make eco1-handoff-check` | the ECO layout's GDS and views, and its hand-off views in `build/mps_eco1/handoff/` with their read-back |
 | `make eco1-checks` | the own checks on the ECO layout: cell and clock reports, route and floorplan gates, equivalence and its refusal against the released RTL, scan shift, four-state check |
@@ -78,6 +81,14 @@ Known weaknesses, which fail no check:
 | `make eco1-bench-unpatched` | the patched bench on the released RTL, where each ECO case must fail |
 | `make mps_1250-TARGET` | any base target for the speed grade, in `build/mps_1250`, such as `mps_1250-flow`, `mps_1250-final`, `mps_1250-handoff`, `mps_1250-handoff-check` or `mps_1250-signoff-early` |
 | `make mps_1250-checks` | the own checks on the grade's layout: cell and clock reports (port-register arrivals against release 1.2's), floorplan and route gates, scan shift, four-state check, equivalence |
+| `make mps_r2-TARGET` | any base target for layout revision 2, in `build/mps_r2`, such as `mps_r2-flow`, `mps_r2-final`, `mps_r2-handoff`, `mps_r2-handoff-check` or `mps_r2-spare-report` |
+| `make mps_r2-checks` | the own checks on the revision's layout: those of the grade, the spare report and its refusal of a layout less one cluster, and the equivalence self-test with its spare case |
+| `make mapping-trials` | ECO 2 and a read-data source swap mapped onto the revision's netlist with the spares' functions, each proved equal to the changed sources' synthesis |
+| `make eco2`, `make eco2-final` | ECO 2 in metal only on the revision's routed database, and its GDS and views |
+| `make eco2-checks`, `make eco2-handoff-check` | the own checks on ECO 2's layout, its refusal against the revision, and its hand-off views read back |
+| `make eco2-signoff-function`, `make eco2-bench-unpatched` | ECO 2's bench, coverage and mutants, and its bench on the revision's RTL, where each changed case must fail |
+| `make check-chains-selftest` | the floorplan gate's refusal of chains out of balance within a domain |
+| `make signoff-record` | renews `runs/signoff.csv` from a whole run of each level, one after another |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs three groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1 and the grade, ECO 1's bench on the released RTL, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, with the early sign-off on the placed layout, the route and floorplan gates, equivalence, scan shift, the four-state check, the other self-tests, and ECO 1's stage, route gate and equivalence; and the grade's flow at full size through detailed routing, with `signoff run signoff/mps_1250.toml --early` on its placed layout, its floorplan and route gates and its equivalence. At commit `3adef2c`, in a fresh clone with an empty HOME, it passed 26 of 26 steps in 24 minutes (1433 s), well within the aim of 180 minutes. Build output goes to `build/`.
 
@@ -96,9 +107,11 @@ Sign-off is the machine's `signoff` command, which this project needs and config
 | `constraints/` | timing constraints by mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
 | `scripts/` | the project's own checks and CI steps |
-| `signoff/` | sign-off configurations of the block, of ECO 1 and of the speed grade, limits and open items |
+| `signoff/` | sign-off configurations of the five levels, limits and open items |
 | `eco/` | the RTL and bench patches of ECO 1 |
+| `eco2/` | the RTL and bench patches of ECO 2 and its changes at the registers' data inputs |
 | `mps_1250/` | the speed grade's functional constraints and flow settings |
+| `mps_r2/` | layout revision 2's flow settings and its second mapping trial |
 | `doc/` | specification with its skew schedule, interface, integration notes, design review, protocol models and release notes |
 | `runs/` | table of runs, sign-off figures and a record of each run that decided something |
 | `tests/cases/` | failing inputs for the project's own checks |
