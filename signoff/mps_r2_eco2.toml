@@ -34,6 +34,12 @@ max = 0.0
 figure = "cells_resized"
 max = 0.0
 
+# the plan's touched nets: four new nets, the four that gain a spare's input, the changed pin's old net and
+# the two clusters' tie-low nets
+[[goal]]
+figure = "nets_rerouted"
+max = 11.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mps_func.sdc"]
