@@ -60,6 +60,8 @@ $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/mps.v flow/config.tcl $(SETTING
 $(BUILD)/floorplan/mps.odb: $(BUILD)/floorplan/inputs.sha256
 	$(call layout_stage,flow/floorplan.tcl,$(@D)/floorplan.log)
 
+$(BUILD)/floorplan/mps.def: $(BUILD)/floorplan/mps.odb
+
 $(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/mps.odb flow/config.tcl $(SETTINGS) flow/pdn.tcl FORCE
 	$(call content_stamp)
 
