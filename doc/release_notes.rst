@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 adds two levels: layout revision 2 (``mps_r2``), release 1.2's function placed and routed
+again at the block's limits in release 1.2's outline, pins and macro row with 48 clusters of spare
+cells, and ECO 2 (``mps_r2_eco2``), made on the revision's routed database in metal only. Its sources
+are those of commit ``@RELEASE@`` (tag ``v1.5``), whose whole sign-off run in a clean checkout is recorded
+in the run record Release 1.5. The RTL, constraints, macro models and ECO 1's RTL patch are those of
+release 1.4, and the block's, ECO 1's and the grade's routed layouts are unchanged (DEF
+``bf6479b17e6d1abe``, ``ca11fe165bafb8b1`` and ``97e8aab412283fc6``).
+
+Changes
+~~~~~~~
+
+- The floorplan places and fixes spare clusters where a level's settings plan them, with the grid
+  derived by query from a 20 um reach (Specification, section Spare cells). The revision carries 704
+  spares in 48 clusters, 87 um2, with their flops as sinks of the trees and on the scan chains of
+  their domains (``runs/spares.rst``).
+- ``make mapping-trials`` maps a change at the data inputs of the registers that it touches onto the
+  spares' functions and proves the spliced netlist equal to the changed sources' synthesis. ECO 2
+  takes two NOR2 and two inverters.
+- ECO 2: a CONTROL write with STOP set loads PAUSE with 0 whatever its bit 2, and ID[15:8] reads 0x03
+  (Interface chapter, section ECO 2). Its stage reconnects four spares and routes eleven nets with
+  every other net held; no cell is added, removed, moved or resized (``runs/eco2.rst``).
+- The clock tree stage can stop a trunk clock's taps a whole pad short of their target and aim a short
+  tree at an offset from core_clk's mean. Only the revision uses them, to keep net_clk's skew within
+  60 ps and its ``dlog_`` port registers within 10 ps of release 1.2.
+- ECO 1's case ``stop_while_draining`` holds a swap response back in the fabric model, so its
+  AtomicSwap is in flight at STOP by construction.
+- The floorplan gate checks that each domain keeps its chain count with chains within one flop of
+  each other, and the equivalence check takes spare flops off the layout's copy once it has seen that
+  they reach only scan inputs. Both are seen to refuse a spoiled input.
+- The held-clock-net step of the route stage and ``make trunk-report``, which no level used, left the
+  flow (the last commit with them is ``689076f``).
+- ``make signoff`` runs the five levels side by side, one lane each.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.4 remain, except the likely-but-not-certain AtomicSwap of ECO 1's
+``stop_while_draining``. The revision has no spare flop on cfg_clk, and its west clusters keep 0.6 um
+of the 20 um reach.
+
 Release 1.4
 -----------
 

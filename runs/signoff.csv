@@ -41,3 +41,31 @@ mps_eco1,setup_slack_ns,0.021181
 mps_eco1,synth_cells,48335
 mps_eco1,timed_endpoints,64650
 mps_eco1,wire_length_um,518991
+mps_r2,bench_net_cycles_per_page,65
+mps_r2,cell_area_um2,9966.67
+mps_r2,core_area_um2,20742.9
+mps_r2,die_area_um2,21530.1
+mps_r2,excepted_endpoints,358
+mps_r2,exceptions,8
+mps_r2,hold_slack_ns,0.008652
+mps_r2,max_delays_ns,0.85
+mps_r2,period_ns,0.851
+mps_r2,power_mw,169.128
+mps_r2,setup_slack_ns,0.020706
+mps_r2,synth_cells,48335
+mps_r2,timed_endpoints,65078
+mps_r2,wire_length_um,517395
+mps_r2_eco2,bench_net_cycles_per_page,65
+mps_r2_eco2,cell_area_um2,9966.67
+mps_r2_eco2,core_area_um2,20742.9
+mps_r2_eco2,die_area_um2,21530.1
+mps_r2_eco2,excepted_endpoints,358
+mps_r2_eco2,exceptions,8
+mps_r2_eco2,hold_slack_ns,0.008652
+mps_r2_eco2,max_delays_ns,0.85
+mps_r2_eco2,period_ns,0.851
+mps_r2_eco2,power_mw,169.128
+mps_r2_eco2,setup_slack_ns,0.020706
+mps_r2_eco2,synth_cells,48561
+mps_r2_eco2,timed_endpoints,65078
+mps_r2_eco2,wire_length_um,517442

@@ -4,7 +4,7 @@ Layout revision 2: spare cells
 Layout revision 2 (``mps_r2``) is release 1.2's function, the released RTL with ECO 1's patch,
 placed and routed again at the block's limits in release 1.2's outline, pins and macro row, with
 48 clusters of spare cells that a later fix can take in metal only. The figures below come from the
-build of commit ``@COMMIT@`` on 15 cores, four threads a stage, and from the project's checks on it
+build of commit ``9b4fff2`` on 15 cores, four threads a stage, and from the project's checks on it
 (``make mps_r2-checks``, ``make mapping-trials``).
 
 Mapping trials
@@ -92,7 +92,68 @@ The report refuses the placed layout with cluster n07 taken out (``make mps_r2-s
 Revision 2 against release 1.2
 ------------------------------
 
-@COMPARISON@
+Release 1.2 is ECO 1's layout (``mps_eco1``), whose figures are those of release 1.4's sign-off run.
+The revision's come from its sign-off run on the build above (SIGNOFF PASS, 29 passed) and from its
+clock and cell reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Release 1.2
+     - Revision 2
+   * - core_clk setup, SS
+     - 0 ps
+     - +21.2 ps
+     - +20.7 ps
+   * - hold, functional and shift, SS / TT / FF
+     - 0 ps
+     - +28.7 / +19.2 / +9.5 ps
+     - +26.5 / +15.4 / +8.7 ps
+   * - clock insertion, SS
+     - 380 ps
+     - 361.4 ps (core_clk)
+     - 361.0 ps (core_clk)
+   * - skew, SS, core_clk / net_clk
+     - 60 ps
+     - 51.6 / 45.0 ps
+     - 50.9 / 54.8 ps
+   * - port registers against release 1.2, SS / FF
+     - 10 ps
+     - reference
+     - within 5.8 / 5.1 ps (``hfi_``)
+   * - static IR drop, SS, VDD / VSS
+     - 3%
+     - 2.02 / 2.07%
+     - 2.14 / 1.94%
+   * - utilization at the floorplan
+     - 66%
+     - 62.0%
+     - 62.4%
+   * - cells, synthesized / placed
+     - 97,000
+     - 48,335 / 60,618
+     - 48,335 / 61,244
+   * - standard-cell area
+     -
+     - 9,870.0 um2
+     - 9,966.7 um2, of it 87.0 um2 spares
+   * - hold buffers, SLVT cells
+     - 7%, 32%
+     - 2.58%, 8.8%
+     - 2.73%, 8.1%
+   * - power, workload, SS
+     -
+     - 168.1 mW
+     - 169.1 mW
+
+Scan shift passes through all 16 chains (13,946 flops, each pattern out of its own scan output), the
+four-state check passes, and the layout is proved equal to its synthesis with the 96 spare flops
+taken off the copy, tied low, after the check has seen that each reaches only scan inputs. The
+sign-off command's own equivalence and RTL checks pass with the spares in the netlist and need no
+``[[inserted]]`` entry.
 
 Clock tree
 ----------

@@ -1,39 +1,41 @@
 # Jordanite-MPS
 
-Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hypervisor-offload DPU. It sweeps a guest's dirty bitmap in host memory with AtomicSwaps, reads each dirty page over a 512-bit AXI5 port and streams it behind a one-beat header to the NIC's RDMA transport, as one flat ASAP7 block with 19 register-file macros. Release 1.4 (sources of commit `689076f`, tag `v1.4`) is signed off at all three levels: the block at a 1.175 GHz core clock (`mps`), ECO 1 on its layout (`mps_eco1`) and the speed grade 1250 at 1.25 GHz (`mps_1250`).
+Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hypervisor-offload DPU. It sweeps a guest's dirty bitmap in host memory with AtomicSwaps, reads each dirty page over a 512-bit AXI5 port and streams it behind a one-beat header to the NIC's RDMA transport, as one flat ASAP7 block with 19 register-file macros. Release 1.5 (sources of commit `@RELEASE@`, tag `v1.5`) is signed off at five levels: the block at a 1.175 GHz core clock (`mps`), ECO 1 on its layout (`mps_eco1`), the speed grade 1250 at 1.25 GHz (`mps_1250`), layout revision 2 with 48 clusters of spare cells (`mps_r2`), and ECO 2, made on the revision in metal only (`mps_r2_eco2`).
 
 ![Routed layout of mps](runs/mps_routed.png)
 
-Each release's sources, layouts and hashes are in the release notes (`doc/release_notes.rst`) and its run record in `runs/`. Release 1.4 gives the testbench every case that a test requires by construction, at each level's period and any seed, which closes the grade's bench. The RTL, constraints, macro models, ECO RTL patch and the three layouts are those of release 1.3 (`runs/release-1.4.rst`). The picture above is of the block's layout, and the grade's is in `runs/grade-1250.rst`.
+Each release's sources, layouts and hashes are in the release notes (`doc/release_notes.rst`) and its run record in `runs/`. Release 1.5 adds the revision and ECO 2 and keeps the RTL, constraints, macro models, ECO 1's RTL patch and the three released layouts (`runs/release-1.5.rst`). The spares are recorded in `runs/spares.rst`, ECO 2 in `runs/eco2.rst`. The picture above is of the block's layout; the revision's is `runs/mps_r2_routed.png`, the grade's is in `runs/grade-1250.rst`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit `689076f` in a clean checkout (`make signoff`, which runs `signoff run ... --record` on each level, recorded in `runs/signoff.csv`) and from the project's checks in that run (`make eco1-checks`, `make mps_1250-checks`). The block's own figures are in `runs/signoff.csv` and its release record (`runs/release-1.1.rst`). Where a limit differs for the grade, its own follows.
+Figures come from the whole sign-off run of commit `@RELEASE@` in a clean checkout (`make signoff SIGNOFF_BARS=--release`, whose runs compare their figures with `runs/signoff.csv`) and from the project's checks in that run (`make eco1-checks`, `make mps_1250-checks`, `make mps_r2-checks`, `make eco2-checks`). The block's own figures are in `runs/signoff.csv` and its release record (`runs/release-1.1.rst`). Where a limit differs for the grade, its own follows.
 
-| Target | Limit (grade) | ECO 1 (`mps_eco1`) | Speed grade (`mps_1250`) | Source |
-|---|---|---|---|---|
-| core_clk setup, SS, functional | 851 ps (800 ps) | +21.2 ps slack | +26.9 ps slack | sign-off slack |
-| cfg_clk, iommu_clk, net_clk setup, SS | 1702 (1600), 1250, 1000 ps | met | met | sign-off slack |
-| hold, functional and shift, SS / TT / FF | 0 ps | +28.7 / +19.2 / +9.5 ps | +25.9 / +16.7 / +9.7 ps | sign-off slack |
-| uncertainties and port budgets | as specified | pass | pass | sign-off sdc |
-| port registers near mean arrival | 5% of period | pass | pass | sign-off clocks |
-| port registers' mean arrival against release 1.2, SS and FF | within 10 ps | reference | within 7.4 ps (``strm_`` +6.0 / +7.4) | clock report |
-| clock insertion, SS | at most 380 ps | 361.4 ps (core_clk) | 362.7 ps (core_clk), 355.7 (cfg_clk) | clock report |
-| skew within a domain, SS | at most 60 ps | 51.6 ps (core_clk), 45.0 (net_clk) | 46.9 ps (core_clk), 47.4 (net_clk) | clock report |
-| scheduled groups, SS | within 15 ps of -70 ps | pins -76.9 to -63.3 and -72.4 to -65.3 | pins -76.6 to -62.1 and -78.6 to -70.3 | clock report |
-| SLVT cells | at most 32% | 8.8% | 8.8% | cell report |
-| hold buffers | under 7% of cell area | 2.58% | 2.37% | cell report |
-| leakage, SS | none | 3.324 mW | 3.376 mW | cell report |
-| static IR drop, SS | at most 3% per rail (macros 1.5 mW; 1.6 mW) | 2.02% VDD, 2.07% VSS | 2.17% VDD, 2.01% VSS | sign-off ir |
-| slew, capacitance, fanout | Liberty and SDC | pass | pass | sign-off electrical |
-| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | sign-off routing, drc, lvs |
-| throughput | at most 65 net_clk cycles a page | 65 | 65 | sign-off bench, `+test=workload` |
-| bench, coverage, mutants, gate-level runs | all pass | pass | pass | sign-off bench, coverage, mutants, gatesim |
-| cells | planned 48,415 synthesized, at most 97,000 | 48,335 synthesized, 60,618 placed | 48,466 synthesized, 60,585 placed | sign-off size (`synth_cells`), cell report |
-| ECO 1: cells added, removed, moved; nets rerouted | at most 417, 107, 0; 1,100 | 379, 27, 0; 914 | | sign-off frozen and goals |
-| outline, ports, pins | `die_area_um2` at most 21,531 um2; same as release 1.2 | 21,530 um2 | 21,530 um2, ports, pins and pin order unchanged | sign-off goals and frozen |
-| utilization at the floorplan | 62% (at most 66%) | 62.0% | 62.0% | floorplan gate |
-| power, workload, SS | none | 168.1 mW | 177.3 mW (149.9 mW in the macros) | sign-off power |
+| Target | Limit (grade) | ECO 1 (`mps_eco1`) | Speed grade (`mps_1250`) | Revision 2 (`mps_r2`) | ECO 2 (`mps_r2_eco2`) | Source |
+|---|---|---|---|---|---|---|
+| core_clk setup, SS, functional | 851 ps (800 ps) | +21.2 ps slack | +26.9 ps slack | +20.7 ps slack | +20.7 ps slack | sign-off slack |
+| cfg_clk, iommu_clk, net_clk setup, SS | 1702 (1600), 1250, 1000 ps | met | met | met | met | sign-off slack |
+| hold, functional and shift, SS / TT / FF | 0 ps | +28.7 / +19.2 / +9.5 ps | +25.9 / +16.7 / +9.7 ps | +26.5 / +15.4 / +8.7 ps | +26.5 / +15.4 / +8.7 ps | sign-off slack |
+| uncertainties and port budgets | as specified | pass | pass | pass | pass | sign-off sdc |
+| port registers near mean arrival | 5% of period | pass | pass | pass | pass | sign-off clocks |
+| port registers' mean arrival against release 1.2, SS and FF | within 10 ps | reference | within 7.4 ps (``strm_`` +6.0 / +7.4) | within 5.8 ps (``hfi_`` +5.8 / +5.1) | as the revision | clock report |
+| clock insertion, SS | at most 380 ps | 361.4 ps (core_clk) | 362.7 ps (core_clk), 355.7 (cfg_clk) | 361.0 ps (core_clk), 355.5 (cfg_clk) | as the revision | clock report |
+| skew within a domain, SS | at most 60 ps | 51.6 ps (core_clk), 45.0 (net_clk) | 46.9 ps (core_clk), 47.4 (net_clk) | 50.9 ps (core_clk), 54.8 (net_clk) | as the revision | clock report |
+| scheduled groups, SS | within 15 ps of -70 ps | pins -76.9 to -63.3 and -72.4 to -65.3 | pins -76.6 to -62.1 and -78.6 to -70.3 | pins -73.2 to -64.6 and -73.2 to -56.6 | as the revision | clock report |
+| SLVT cells | at most 32% | 8.8% | 8.8% | 8.1% | 8.1% | cell report |
+| hold buffers | under 7% of cell area | 2.58% | 2.37% | 2.73% | 2.73% | cell report |
+| leakage, SS | none | 3.324 mW | 3.376 mW | 3.322 mW | 3.322 mW | cell report |
+| static IR drop, SS | at most 3% per rail (macros 1.5 mW; 1.6 mW) | 2.02% VDD, 2.07% VSS | 2.17% VDD, 2.01% VSS | 2.14% VDD, 1.94% VSS | 2.14% VDD, 1.94% VSS | sign-off ir |
+| slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass | sign-off electrical |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off routing, drc, lvs |
+| throughput | at most 65 net_clk cycles a page | 65 | 65 | 65 | 65 | sign-off bench, `+test=workload` |
+| bench, coverage, mutants, gate-level runs | all pass | pass | pass | pass | pass | sign-off bench, coverage, mutants, gatesim |
+| cells | planned 48,415 synthesized, at most 97,000 | 48,335 synthesized, 60,618 placed | 48,466 synthesized, 60,585 placed | 48,335 synthesized, 61,244 placed, 704 of them spares | 61,244 placed, 4 spares taken | sign-off size (`synth_cells`), cell report |
+| ECO 1: cells added, removed, moved; nets rerouted | at most 417, 107, 0; 1,100 | 379, 27, 0; 914 |  |  |  | sign-off frozen and goals |
+| ECO 2: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 11 | | | | 0, 0, 0, 0; 11 | sign-off frozen and goals |
+| spares: farthest row point, area | within 20 um | | | 19.41 um, 87.0 um2 (0.87%) | 19.41 um, 700 left | spare report |
+| outline, ports, pins | `die_area_um2` at most 21,531 um2; same as release 1.2 | 21,530 um2 | 21,530 um2, ports, pins and pin order unchanged | 21,530 um2, ports, pins and pin order unchanged | unchanged, base layers and clock tree too | sign-off goals and frozen |
+| utilization at the floorplan | 62% (at most 66%) | 62.0% | 62.0% | 62.4% | 62.4% | floorplan gate |
+| power, workload, SS | none | 168.1 mW | 177.3 mW (149.9 mW in the macros) | 169.1 mW | 169.1 mW | sign-off power |
 
 ## Status
 
@@ -43,12 +45,16 @@ ECO 1 is closed: the chapter's ECO section (design review E1-1 to E1-19), the RT
 
 The speed grade 1250 is closed: the trial at 800 ps (`runs/grade-1250-trial.rst`), synthesis at 800 ps with no RTL patch, the two scheduled groups planned again, port-register arrivals within 10 ps of release 1.2's, its frozen table on release 1.2's ports, pins and outline, its bench, coverage, mutant and gate-level runs at 800 ps, and the project's checks on its layout (`runs/grade-1250.rst`, design review S-1 to S-6 and R-1 to R-5).
 
+Layout revision 2 is closed: the spare plan in the specification (section Spare cells, design review SP-1 and SP-4), the mapping trials, the clusters placed and fixed by the floorplan with every row point within 20 um, their flops on the trees and chains of their domains with each domain's chains within one flop, the spare report and its refusal of a layout less one cluster, port-register arrivals within 10 ps of release 1.2's, equivalence with the spares in the netlist, and its hand-off views (`runs/spares.rst`).
+
+ECO 2 is closed: the Interface chapter's ECO 2 section, the RTL and bench patches in `eco2/`, six cases that each fail on the revision's RTL and two unchanged rows that pass on both, the metal-only stage on the revision's routed database with its frozen table (no cell added, removed, moved or resized, 11 nets rerouted), its equivalence and its refusal against the revision, and its hand-off views (`runs/eco2.rst`, design review SP-2 and SP-3).
+
 Nothing is listed in `signoff/pending`.
 
 Known weaknesses, which fail no check:
 
 - In the grade, which of the two clock trunks the router detours over the first staging slices is not under the flow's control. The layout is reproducible, and its port branches hold each interface within 10 ps of release 1.2 whichever trunk detours, but a change ahead of routing can move the arrivals by up to 14 ps. In release 1.4 the route stage could hold the trunks on their lone routes, and did so in three builds with every interface within 10 ps, but core_clk's skew then read 64.4, 63.5 and 68.1 ps against its 60 ps limit (57.8 ps in a fourth build, with setup at +1.8 ps), since the tree is planned for slower trunks, so the grade does not use it (`runs/grade-1250-trunks.rst`).
-- Hold at FF has the thinnest margin, 9.5 ps on scan SI paths between neighbouring flops (9.7 ps in the grade). Register-file inputs keep at least 25.5 ps (`runs/hold-fast-corner.rst`).
+- Hold at FF has the thinnest margin, 9.5 ps on scan SI paths between neighbouring flops (9.7 ps in the grade, 8.7 ps in the revision and ECO 2). Register-file inputs keep at least 25.5 ps (`runs/hold-fast-corner.rst`).
 - The register files have a typical Liberty view only, so every figure that rests on their timing or power, the IR drop included, is an estimate.
 - The hand-off views' clock-to-output arcs carry no derating, while their input checks do, so the chip derates the block's delay arcs itself (integration notes). The views leave out the ports' driving cell, so the inputs read 1 to 28 ps better than at sign-off.
 - The walk rate is checked exactly only on the last half of a window, which the pins show (`runs/mutants.rst`).
@@ -90,7 +96,7 @@ Known weaknesses, which fail no check:
 | `make check-chains-selftest` | the floorplan gate's refusal of chains out of balance within a domain |
 | `make signoff-record` | renews `runs/signoff.csv` from a whole run of each level, one after another |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs three groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1 and the grade, ECO 1's bench on the released RTL, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, with the early sign-off on the placed layout, the route and floorplan gates, equivalence, scan shift, the four-state check, the other self-tests, and ECO 1's stage, route gate and equivalence; and the grade's flow at full size through detailed routing, with `signoff run signoff/mps_1250.toml --early` on its placed layout, its floorplan and route gates and its equivalence. At commit `3adef2c`, in a fresh clone with an empty HOME, it passed 26 of 26 steps in 24 minutes (1433 s), well within the aim of 180 minutes. Build output goes to `build/`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs four groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1 and the grade, ECO 1's bench on the released RTL, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, ECO 1's stage, and the block's early sign-off, gates, equivalence, scan shift, four-state check and self-tests; the grade's flow through detailed routing with its early sign-off, gates and equivalence; and, once ECO 1's stage has run, the mapping trials, the revision's flow through detailed routing with its floorplan and route gates, spare report and its self-test, equivalence and its self-test, then ECO 2's stage, route gate and equivalence, its bench, coverage and mutants, and its bench on the revision's RTL. At commit `455f980`, in a fresh clone with an empty HOME, it passed 40 of 40 steps in 45 minutes (2714 s), beside two sign-off runs on the same cores, within the aim of 180 minutes. Later commits change only the sign-off target, the ECO 2 goals, a make rule for the floorplan's DEF, and records. Build output goes to `build/`.
 
 ## Tools
 
