@@ -47,9 +47,10 @@ R2_INPUTS ?= $(ECO1)/design.json $(BASE)/floorplan/mps.def $(ECO1)/eco/mps.def
 mps_r2-%: $(R2_INPUTS) FORCE
 	$(R2_MAKE) $*
 
+# Other levels take the revision's netlist and layout through mps_r2-final, which make runs once a call, so
+# that one make alone builds the revision's folder; two at once, under make -j, raced on every stage.
 ifneq ($(BUILD),$(R2))
-$(R2)/synth/mps.v: $(R2_INPUTS) FORCE
-	$(R2_MAKE) synth
+$(R2)/synth/mps.v $(R2)/eco/mps.odb: mps_r2-final ;
 endif
 
 # ECO 2's sources synthesized: the reference for equivalence
@@ -126,10 +127,6 @@ $(ECO2)/eco/mps.odb: $(ECO2)/eco/inputs.sha256
 
 $(ECO2)/eco/mps.def $(ECO2)/eco/mps.spef $(ECO2)/eco/drc.rpt $(ECO2)/eco/nets.rpt: $(ECO2)/eco/mps.odb
 
-ifneq ($(BUILD),$(R2))
-$(R2)/eco/mps.odb: $(R2_INPUTS) FORCE
-	$(R2_MAKE) eco
-endif
 
 .PHONY: eco2 eco2-final
 eco2: $(ECO2)/eco/mps.odb
