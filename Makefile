@@ -263,11 +263,13 @@ include mps_1250.mk
 include r2.mk
 
 # The whole sign-off: the five levels from a clean build to GDS, then the command on each level with the
-# project's own checks after it, one lane a level side by side at three cores a run. The runs compare their
-# figures with runs/signoff.csv; SIGNOFF_BARS=--release applies the release bars too. signoff-record renews
-# the figures, one level after another, since every run rewrites the file.
+# project's own checks after it, in three lanes side by side at three cores a run. Five runs at once took more
+# than the machine's 47 GB, so a lane holds two levels. The runs compare their figures with runs/signoff.csv;
+# SIGNOFF_BARS=--release applies the release bars too. signoff-record renews the figures, one level after
+# another, since every run rewrites the file.
 SIGNOFF_BARS ?=
-SIGNOFF_LANES := mps mps_eco1 mps_1250 mps_r2 mps_r2_eco2
+SIGNOFF_LEVELS := mps mps_eco1 mps_1250 mps_r2 mps_r2_eco2
+SIGNOFF_LANES := mps,mps_r2_eco2 mps_eco1,mps_r2 mps_1250
 lane_checks_mps := cell-report clock-report scan-shift xcheck equivalence check-floorplan check-route start-states
 lane_checks_mps_eco1 := eco1-checks eco1-bench-unpatched
 lane_checks_mps_1250 := mps_1250-checks
@@ -280,12 +282,15 @@ SIGNOFF_SHARED = $(GRADE_PORT_REFERENCE) $(ECO1)/unpatched.json $(ECO2)/unpatche
 
 signoff: all eco1-final mps_1250-final mps_r2-final eco2-final $(SIGNOFF_SHARED)
 	@mkdir -p build/signoff
-	@$(foreach lane,$(SIGNOFF_LANES),{ signoff run signoff/$(lane).toml -j 3 $(SIGNOFF_BARS) --out build/signoff/$(lane); status=$$?; \
-	  $(MAKE) $(lane_checks_$(lane)) || status=1; echo $$status > build/signoff/lane-$(lane).status; } \
-	  > build/signoff/lane-$(lane).log 2>&1 &) wait
-	@status=0; for lane in $(SIGNOFF_LANES); do \
-	  grep -h -e '^SIGNOFF' -e '^PASS ' -e '^FAIL ' build/signoff/lane-$$lane.log; \
-	  [ "$$(cat build/signoff/lane-$$lane.status)" = 0 ] || { echo "lane $$lane failed"; status=1; }; \
+	@$(foreach level,$(SIGNOFF_LEVELS),printf '%s\n' '{ signoff run signoff/$(level).toml -j 3 $(SIGNOFF_BARS) --out build/signoff/$(level); \
+	  status=$$?; $(MAKE) $(lane_checks_$(level)) || status=1; echo $$status > build/signoff/level-$(level).status; } \
+	  > build/signoff/level-$(level).log 2>&1' > build/signoff/level-$(level).sh;)
+	@for lane in $(SIGNOFF_LANES); do \
+	  ( for level in $${lane//,/ }; do bash build/signoff/level-$$level.sh; done ) & \
+	done; wait
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  grep -h -e '^SIGNOFF' -e '^PASS ' -e '^FAIL ' build/signoff/level-$$level.log; \
+	  [ "$$(cat build/signoff/level-$$level.status)" = 0 ] || { echo "level $$level failed"; status=1; }; \
 	done; exit $$status
 
 signoff-record: all eco1-final mps_1250-final mps_r2-final eco2-final
