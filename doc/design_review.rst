@@ -698,11 +698,13 @@ ECO reset table and the clock tree stage. It worked cases through them and found
        router moves wires marked fixed, so the plan's first means could not hold the trunks. With
        the detour gone, the port branches' offsets could leave ``hfi_`` and ``strm_`` early.
      - serious
-     - The route stage routes named clock nets alone once repair has placed its last cell and
-       holds them as special wiring, one spacing wider on each side, while the signal nets are
-       routed. It does nothing unless a level's settings name the nets. The port branches were
+     - In release 1.4, the route stage routed named clock nets alone once repair had placed its
+       last cell and held them as special wiring, one spacing wider on each side, while the signal
+       nets were routed. It did nothing unless a level's settings named the nets. The port branches were
        aimed again from the measured arrivals. Held trunks left core_clk's skew over its 60 ps
        limit in three builds, so the grade keeps release 1.3's tree and the detour stays listed.
+       No level used the step, and release 1.5 took it and the trunk report out of the flow
+       (the trunk record names the commit that had them).
      - The trunk report on the grade with held trunks and on two builds with the placement density
        moved, the clock report on each (``runs/grade-1250-trunks.rst``), and the block's and ECO 1's
        unchanged DEF hashes in the release's sign-off run.
