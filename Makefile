@@ -153,13 +153,20 @@ check-floorplan-selftest:
 	@grep -e '^FAIL' $(BUILD)/selftest/check.log
 	@for item in macro_orientation macro_halo pin_sides routing_layers; do grep -q "^FAIL $$item" $(BUILD)/selftest/check.log || { echo "not refused: $$item"; exit 1; }; done
 
-# the chain check must refuse a placed layout with one flop moved from one chain into another of its domain
+# the chain check must refuse a placed layout with one flop moved from one chain into another of its domain,
+# and, after an ECO, a layout that has lost a chain
 check-chains-selftest: $(BUILD)/place/mps.def
 	@mkdir -p $(BUILD)/selftest
 	CHECK_DEF=$< SPOILED_DEF=$(BUILD)/selftest/chains_bad.def $(OPENROAD) tests/cases/chain_spoil.tcl > $(BUILD)/selftest/chain_spoil.log
 	! CHECK_DEF=$(BUILD)/selftest/chains_bad.def CHECK_STAGE=place $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/selftest/chains.log
 	@grep -e '^FAIL' $(BUILD)/selftest/chains.log
 	@grep -q '^FAIL chain_balance' $(BUILD)/selftest/chains.log || { echo "not refused: chain_balance"; exit 1; }
+	@# after an ECO only each domain's chain count is judged: a layout whose scan_in[1] is renamed loses a chain
+	sed -e 's/- scan_in\[1\] + NET/- scan_in_spoiled + NET/' -e 's/( PIN scan_in\[1\] )/( PIN scan_in_spoiled )/' $< \
+	  > $(BUILD)/selftest/chain_lost.def
+	! CHECK_DEF=$(BUILD)/selftest/chain_lost.def CHECK_STAGE=eco $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/selftest/chain_lost.log
+	@grep -e '^FAIL' $(BUILD)/selftest/chain_lost.log
+	@grep -q '^FAIL chain_count .*chains of' $(BUILD)/selftest/chain_lost.log || { echo "not refused: chain_count"; exit 1; }
 
 # the routed layout is read in the layout tool, whose database OpenROAD cannot read
 check-route: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef

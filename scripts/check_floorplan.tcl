@@ -1,10 +1,11 @@
-# usage: CHECK_DEF=file CHECK_STAGE=floorplan|place openroad -exit scripts/check_floorplan.tcl
+# usage: CHECK_DEF=file CHECK_STAGE=floorplan|place|eco openroad -exit scripts/check_floorplan.tcl
 source flow/config.tcl
 source flow/domains.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(CHECK_DEF)
 set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan place eco}} { puts "FAIL CHECK_STAGE '$stage' is none of floorplan, place, eco"; exit 1 }
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -141,8 +142,9 @@ foreach net [$block getNets] {
 set straps [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9]}]
 report routing_layers [expr {![llength $high] && $straps}] "pins on [lsort [dict keys $layers]], supply on [lsort [dict keys $supply_layers]], above M7: [expr {[llength $high] ? [join $high {, }] : "none"}]"
 
-# scan chains: count, one domain each, never ending on a synchronizer's first stage
-if {$stage eq "place"} {
+# scan chains: count, one domain each, never ending on a synchronizer's first stage. CHECK_STAGE=eco reads a
+# layout whose ECO stage has hooked new flops into the scan stage's chains (ECO 1's layout)
+if {$stage in {place eco}} {
   proc scan_successor {net} {
     set queue [list $net]
     while {[llength $queue]} {
@@ -191,7 +193,8 @@ if {$stage eq "place"} {
   report scan_chains [expr {$chains == $scan_chain_count && ![llength $faults] && $stitched == $scan_flops && $plain_flops == 0}] \
     "$chains chains, $stitched of $scan_flops scan flops stitched, $plain_flops plain flops [join $faults {, }]"
 
-  # each domain keeps the chain count of the table, with its chains within one flop of each other
+  # each domain keeps the chain count of the table, with its chains within one flop of each other as the scan
+  # stage stitched them; after an ECO, whose new flops lengthen the chains that they join, only the count
   source $scan_chain_table
   set uneven {}
   foreach domain [lsort -unique $scan_chain_clocks] {
@@ -199,11 +202,11 @@ if {$stage eq "place"} {
     set listed [llength [lsearch -all $scan_chain_clocks $domain]]
     if {[llength $domain_lengths] != $listed} {
       lappend uneven "$domain [llength $domain_lengths] chains of $listed"
-    } elseif {[tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths] > 1} {
+    } elseif {$stage eq "place" && [tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths] > 1} {
       lappend uneven "$domain [lsort -integer $domain_lengths]"
     }
   }
-  report chain_balance [expr {![llength $uneven]}] \
+  report [expr {$stage eq "place" ? "chain_balance" : "chain_count"}] [expr {![llength $uneven]}] \
     "[join [lmap {domain domain_lengths} $lengths { format "%s %s" $domain [lsort -integer -unique $domain_lengths] }] {, }] [join $uneven {, }]"
 }
 
