@@ -270,7 +270,8 @@ include mps_1250.mk
 include r2.mk
 
 # The whole sign-off: the five levels from a clean build to GDS, then the command on each level with the
-# project's own checks after it, in three lanes side by side at three cores a run. Five runs at once took more
+# project's own checks after it, one after another (a level's hand-off copies the clock report that its
+# checks write), in three lanes side by side at three cores a run. Five runs at once took more
 # than the machine's 47 GB, so a lane holds two levels. The runs compare their figures with runs/signoff.csv;
 # SIGNOFF_BARS=--release applies the release bars too. signoff-record renews the figures, one level after
 # another, since every run rewrites the file.
@@ -290,7 +291,8 @@ SIGNOFF_SHARED = $(GRADE_PORT_REFERENCE) $(ECO1)/unpatched.json $(ECO2)/unpatche
 signoff: all eco1-final mps_1250-final mps_r2-final eco2-final $(SIGNOFF_SHARED)
 	@mkdir -p build/signoff
 	@$(foreach level,$(SIGNOFF_LEVELS),printf '%s\n' '{ signoff run signoff/$(level).toml -j 3 $(SIGNOFF_BARS) --out build/signoff/$(level); \
-	  status=$$?; $(MAKE) $(lane_checks_$(level)) || status=1; echo $$status > build/signoff/level-$(level).status; } \
+	  status=$$?; for check in $(lane_checks_$(level)); do $(MAKE) $$check || status=1; done; \
+	  echo $$status > build/signoff/level-$(level).status; } \
 	  > build/signoff/level-$(level).log 2>&1' > build/signoff/level-$(level).sh;)
 	@for lane in $(SIGNOFF_LANES); do \
 	  ( for level in $${lane//,/ }; do bash build/signoff/level-$$level.sh; done ) & \

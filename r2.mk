@@ -134,14 +134,16 @@ eco2: $(ECO2)/eco/mps.odb
 eco2-final: eco2
 	$(ECO2_MAKE) final
 
-# the project's checks of the revision's layout; the port registers' clock arrivals are judged against release 1.2's
+# the project's checks of the revision's layout; the port registers' clock arrivals are judged against release 1.2's,
+# and the four-state check runs on the final netlist, which holds the spares
 .PHONY: mps_r2-checks mps_r2-picture
 mps_r2-checks: $(R2_INPUTS) $(GRADE_PORT_REFERENCE)
 	@status=0; \
 	$(R2_MAKE) PORT_REFERENCE="$(GRADE_PORT_REFERENCE)" cell-report clock-report || status=1; \
-	for check in check-floorplan check-route scan-shift xcheck equivalence equivalence-selftest spare-report spare-report-selftest; do \
+	for check in check-floorplan check-route scan-shift equivalence equivalence-selftest spare-report spare-report-selftest; do \
 	  $(R2_MAKE) $$check || status=1; \
 	done; \
+	BUILD=$(R2) DESIGN=$(ECO1)/design.json tools/gate_simulation.sh xcheck $(R2)/final/mps.v build/dv/xcheck-mps_r2 || status=1; \
 	exit $$status
 
 mps_r2-picture: $(R2)/eco/mps.def
