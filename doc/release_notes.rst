@@ -7,8 +7,9 @@ Release 1.5
 Release 1.5 adds two levels: layout revision 2 (``mps_r2``), release 1.2's function placed and routed
 again at the block's limits in release 1.2's outline, pins and macro row with 48 clusters of spare
 cells, and ECO 2 (``mps_r2_eco2``), made on the revision's routed database in metal only. Its sources
-are those of commit ``@RELEASE@`` (tag ``v1.5``), whose whole sign-off run in a clean checkout is recorded
-in the run record Release 1.5. The RTL, constraints, macro models and ECO 1's RTL patch are those of
+are those of commit ``edef067`` (tag ``v1.5``). The whole sign-off run, in a clean checkout of
+``9bd49b8``, and the checks run again at ``202bb02`` and ``edef067`` are recorded in the run record
+Release 1.5. The RTL, constraints, macro models and ECO 1's RTL patch are those of
 release 1.4, and the block's, ECO 1's and the grade's routed layouts are unchanged (DEF
 ``bf6479b17e6d1abe``, ``ca11fe165bafb8b1`` and ``97e8aab412283fc6``).
 
@@ -35,7 +36,12 @@ Changes
   they reach only scan inputs. Both are seen to refuse a spoiled input.
 - The held-clock-net step of the route stage and ``make trunk-report``, which no level used, left the
   flow (the last commit with them is ``689076f``).
-- ``make signoff`` runs the five levels side by side, one lane each.
+- ``make signoff`` runs the five levels in three lanes of at most two levels each, with each level's
+  own checks one after another after its run; five runs at once took more memory than the machine's
+  47 GB.
+- After an ECO the floorplan gate judges each domain's chain count, not its balance, since ECO 1's
+  new flops lengthen the chains that they join. The revision's four-state check reads its final
+  netlist, with the spares.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 The tables below are written by ``make clock-report`` (``scripts/clock_report.tcl``) from the routed
-layout ``build/mps/eco/mps.def`` (SHA-256 ``bf6479b17e6d1abe``) of commit ``689076f`` and its
+layout ``build/mps/eco/mps.def`` (SHA-256 ``bf6479b17e6d1abe``) of commit ``9bd49b8`` and its
 extraction ``build/mps/eco/mps.spef`` (SHA-256 ``1f47d9a7abbcb420``), at SS (``slow``) and FF
 (``fast``). Arrivals are taken midway between the early and the late edge at each clock pin. A
 group's offsets are counted from the mean arrival of its clock's registers, and its members are the

@@ -28,3 +28,12 @@ grade-1250-trunks-density-0.71,eco,96,,,,24.1,0,10.2,,0
 release-1.4-signoff-mps,eco,96,60266,15216,73.4,21.2,0,9.5,0,0
 release-1.4-signoff-mps_eco1,eco1,96,60618,15273,73.6,21.2,0,9.5,0,0
 release-1.4-signoff-mps_1250,eco,96,60585,15329,73.9,26.9,0,9.7,0,0
+mps_r2-first-build,eco,96,60698,15308,73.8,32.5,0,10.2,0,0
+mps_r2-trial-tap-pads,eco,96,,,,0.4,0,10.2,,0
+mps_r2,eco,96,61244,15370,74.1,9.0,0,10.2,0,0
+mps_r2_eco2,eco2,96,61244,15370,74.1,9.0,0,10.2,0,0
+release-1.5-signoff-mps,eco,96,60266,15216,73.4,21.2,0,9.5,0,0
+release-1.5-signoff-mps_eco1,eco1,96,60618,15273,73.6,21.2,0,9.5,0,0
+release-1.5-signoff-mps_1250,eco,96,60585,15329,73.9,26.9,0,9.7,0,0
+release-1.5-signoff-mps_r2,eco,96,61244,15370,74.1,20.7,0,8.7,0,0
+release-1.5-signoff-mps_r2_eco2,eco2,96,61244,15370,74.1,20.7,0,8.7,0,0

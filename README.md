@@ -1,6 +1,6 @@
 # Jordanite-MPS
 
-Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hypervisor-offload DPU. It sweeps a guest's dirty bitmap in host memory with AtomicSwaps, reads each dirty page over a 512-bit AXI5 port and streams it behind a one-beat header to the NIC's RDMA transport, as one flat ASAP7 block with 19 register-file macros. Release 1.5 (sources of commit `@RELEASE@`, tag `v1.5`) is signed off at five levels: the block at a 1.175 GHz core clock (`mps`), ECO 1 on its layout (`mps_eco1`), the speed grade 1250 at 1.25 GHz (`mps_1250`), layout revision 2 with 48 clusters of spare cells (`mps_r2`), and ECO 2, made on the revision in metal only (`mps_r2_eco2`).
+Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hypervisor-offload DPU. It sweeps a guest's dirty bitmap in host memory with AtomicSwaps, reads each dirty page over a 512-bit AXI5 port and streams it behind a one-beat header to the NIC's RDMA transport, as one flat ASAP7 block with 19 register-file macros. Release 1.5 (sources of commit `edef067`, tag `v1.5`) is signed off at five levels: the block at a 1.175 GHz core clock (`mps`), ECO 1 on its layout (`mps_eco1`), the speed grade 1250 at 1.25 GHz (`mps_1250`), layout revision 2 with 48 clusters of spare cells (`mps_r2`), and ECO 2, made on the revision in metal only (`mps_r2_eco2`).
 
 ![Routed layout of mps](runs/mps_routed.png)
 
@@ -8,13 +8,13 @@ Each release's sources, layouts and hashes are in the release notes (`doc/releas
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit `@RELEASE@` in a clean checkout (`make signoff SIGNOFF_BARS=--release`, whose runs compare their figures with `runs/signoff.csv`) and from the project's checks in that run (`make eco1-checks`, `make mps_1250-checks`, `make mps_r2-checks`, `make eco2-checks`). The block's own figures are in `runs/signoff.csv` and its release record (`runs/release-1.1.rst`). Where a limit differs for the grade, its own follows.
+Figures come from the whole sign-off run of commit `9bd49b8` in a clean checkout (`make signoff SIGNOFF_BARS=--release`, whose runs compare their figures with `runs/signoff.csv`) and from the project's checks in that run (`make eco1-checks`, `make mps_1250-checks`, `make mps_r2-checks`, `make eco2-checks`); ECO 1's checks, the revision's four-state check and ECO 2's hand-off check, which failed or changed there, were run again at `202bb02` and `edef067`, whose other changes are make rules and text (`runs/release-1.5.rst`). The block's own figures are in `runs/signoff.csv` and its release record (`runs/release-1.1.rst`). Where a limit differs for the grade, its own follows.
 
 | Target | Limit (grade) | ECO 1 (`mps_eco1`) | Speed grade (`mps_1250`) | Revision 2 (`mps_r2`) | ECO 2 (`mps_r2_eco2`) | Source |
 |---|---|---|---|---|---|---|
 | core_clk setup, SS, functional | 851 ps (800 ps) | +21.2 ps slack | +26.9 ps slack | +20.7 ps slack | +20.7 ps slack | sign-off slack |
 | cfg_clk, iommu_clk, net_clk setup, SS | 1702 (1600), 1250, 1000 ps | met | met | met | met | sign-off slack |
-| hold, functional and shift, SS / TT / FF | 0 ps | +28.7 / +19.2 / +9.5 ps | +25.9 / +16.7 / +9.7 ps | +26.5 / +15.4 / +8.7 ps | +26.5 / +15.4 / +8.7 ps | sign-off slack |
+| hold, functional and shift, SS / TT / FF | 0 ps | +28.7 / +19.2 / +9.5 ps | +25.9 / +16.7 / +9.7 ps | +26.5 / +15.4 / +8.7 ps | +26.5 / +15.3 / +8.7 ps | sign-off slack |
 | uncertainties and port budgets | as specified | pass | pass | pass | pass | sign-off sdc |
 | port registers near mean arrival | 5% of period | pass | pass | pass | pass | sign-off clocks |
 | port registers' mean arrival against release 1.2, SS and FF | within 10 ps | reference | within 7.4 ps (``strm_`` +6.0 / +7.4) | within 5.8 ps (``hfi_`` +5.8 / +5.1) | as the revision | clock report |
@@ -58,6 +58,7 @@ Known weaknesses, which fail no check:
 - The register files have a typical Liberty view only, so every figure that rests on their timing or power, the IR drop included, is an estimate.
 - The hand-off views' clock-to-output arcs carry no derating, while their input checks do, so the chip derates the block's delay arcs itself (integration notes). The views leave out the ports' driving cell, so the inputs read 1 to 28 ps better than at sign-off.
 - The walk rate is checked exactly only on the last half of a window, which the pins show (`runs/mutants.rst`).
+- The final stage's copy of the extraction keeps its source's date, so make takes the stage as out of date and runs it again for each target that needs a level's final views (about five minutes a time, twice in one call for ECO 2's hand-off). The rerun writes the same netlist and extraction, as the release run's hashes show, but the GDS carries the time of writing.
 - The start-state runs take the eight tests without resets from one random state each and the four reset tests from three.
 - ECO 1's cone cells all take the strongest super-low-threshold size of their function, which the tree over the slots into IDLE needed; none was sized down where it has slack (57 um2 of cell area).
 - The outer bounds of the two reset windows (core cycles 1 and 6, net cycle -1) rest on a synchronizer that resolves late, which simulation cannot show; the bench checks them only where simulation resolves early.
@@ -96,7 +97,7 @@ Known weaknesses, which fail no check:
 | `make check-chains-selftest` | the floorplan gate's refusal of chains out of balance within a domain |
 | `make signoff-record` | renews `runs/signoff.csv` from a whole run of each level, one after another |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs four groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1 and the grade, ECO 1's bench on the released RTL, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, ECO 1's stage, and the block's early sign-off, gates, equivalence, scan shift, four-state check and self-tests; the grade's flow through detailed routing with its early sign-off, gates and equivalence; and, once ECO 1's stage has run, the mapping trials, the revision's flow through detailed routing with its floorplan and route gates, spare report and its self-test, equivalence and its self-test, then ECO 2's stage, route gate and equivalence, its bench, coverage and mutants, and its bench on the revision's RTL. At commit `455f980`, in a fresh clone with an empty HOME, it passed 40 of 40 steps in 45 minutes (2714 s), beside two sign-off runs on the same cores, within the aim of 180 minutes. Later commits change only the sign-off target, the ECO 2 goals, a make rule for the floorplan's DEF, and records. Build output goes to `build/`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs four groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1 and the grade, ECO 1's bench on the released RTL, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, ECO 1's stage, and the block's early sign-off, gates, equivalence, scan shift, four-state check and self-tests; the grade's flow through detailed routing with its early sign-off, gates and equivalence; and, once ECO 1's stage has run, the mapping trials, the revision's flow through detailed routing with its floorplan and route gates, spare report and its self-test, equivalence and its self-test, then ECO 2's stage, route gate and equivalence, its bench, coverage and mutants, and its bench on the revision's RTL. At commit `455f980`, in a fresh clone with an empty HOME, it passed 40 of 40 steps in 45 minutes (2714 s), beside two sign-off runs on the same cores, within the aim of 180 minutes. Later commits change the sign-off target, the ECO 2 goals, make rules for the floorplan's DEF and the revision's build, the floorplan gate's chain check after an ECO (with its self-test, a CI step), the revision's four-state check, and records; CI has not run at them in this work. Build output goes to `build/`.
 
 ## Tools
 
