@@ -272,8 +272,10 @@ LOG_LOST         an IOMMU reset emptied the dirty-log FIFO          mark dirty a
                                                                     where they are not known
 ================ ================================================== =================================================
 
-CORE_RESET_SEEN reads 1 after power-up, because the core reset was active
-then, and software clears it during initialization.
+A register reset clears these events, so after cfg_rst_n software marks the
+whole window dirty again before the next pass. CORE_RESET_SEEN reads 1 after
+power-up, because the core reset was active then, and software clears it
+during initialization.
 
 Scan
 ----
@@ -330,12 +332,25 @@ VDD    26.38, 31.78, 37.18 um     7, 43.2 um apart   285.58, 290.98 um
 VSS    2.08, 7.48, 12.88 um       7, 43.2 um apart   261.28, 266.68, 272.08 um
 ====== ========================== ================== ==========================
 
-The same run measured 2.0% on VDD and 2.1% on VSS from those sources, against
-the limit of 3%. Drops at the levels of a hierarchy add, so the 3% is shared
+Drops at the levels of a hierarchy add, so the limit of 3% per rail is shared
 between the chip and the block. The chip's grid and package, down to the bumps
-of this row, must keep their own drop within 1.0% of the supply on VDD and
-0.9% on VSS at SS (6.3 and 5.7 mV). A bump row that differs from the one above
-needs the block's drop analysed again.
+of this row, must keep their own drop at SS within the chip's share below for
+the level that the chip takes. The block's drops were measured from those
+sources in the whole sign-off run of commit ``9bd49b8``. The shares in
+millivolts are of the 0.63 V supply, rounded down.
+
+=================== ================== ================== ==================
+Level               Block, VDD / VSS   Chip, VDD          Chip, VSS
+=================== ================== ================== ==================
+``mps``             2.02% / 2.07%      0.98% (6.1 mV)     0.93% (5.8 mV)
+``mps_eco1``        2.02% / 2.07%      0.98% (6.1 mV)     0.93% (5.8 mV)
+``mps_1250``        2.17% / 2.01%      0.83% (5.2 mV)     0.99% (6.2 mV)
+``mps_r2``          2.14% / 1.94%      0.86% (5.4 mV)     1.06% (6.6 mV)
+``mps_r2_eco2``     2.14% / 1.94%      0.86% (5.4 mV)     1.06% (6.6 mV)
+=================== ================== ================== ==================
+
+A bump row that differs from the one above needs the block's drop analysed
+again.
 
 Changes after release
 ---------------------
@@ -430,8 +445,7 @@ of each layout measures it:
      - 211.7
 
 The grade's insertion and skew at the clock pins and its scheduled groups are given in the grade's
-run record. Its sign-off is open only for the bench's errors test, which does not reach one of the
-cases it requires at 800 ps (Known limitations).
+run record. Its sign-off gives SIGNOFF PASS with no item pending.
 
 Layout revision 2
 -----------------
@@ -518,14 +532,12 @@ revision's. ``make eco2-handoff`` and ``make eco2-handoff-check`` write and read
 Known limitations
 -----------------
 
-The speed grade's sign-off is open for the bench's errors test at 800 ps, which does not reach
-one of the cases that it requires. The grade's RTL is release 1.2's, which passes it at 851 ps.
-
 None of the following fails a check:
 
-- Hold at FF has its thinnest margin, 9.5 ps in the whole sign-off run of
-  commit ``a7d5f81``, on the scan paths between neighbouring flops of a chain
-  (Hold at the fast corner by class).
+- Hold at FF has its thinnest margin on the scan paths between neighbouring
+  flops of a chain (Hold at the fast corner by class). In the whole sign-off
+  run of commit ``9bd49b8`` it is 8.7 ps on the revision and ECO 2, 9.5 ps on
+  the block and ECO 1 and 9.7 ps on the grade.
 - The register files have a typical Liberty view only, so every figure that
   rests on their timing or power, the drop included, is an estimate.
 - In the speed grade, which of the two clock trunks the router detours over the first staging

@@ -48,11 +48,11 @@ hfi_wvalid      out   1      AtomicSwap data (all zero, not a port)
 hfi_wready      in    1
 hfi_wstrb       out   64     eight strobes of the word's byte lane, 0xFF shifted by 8 x hfi_awaddr[5:3]
 hfi_bvalid      in    1      write response
-hfi_bready      out   1      high whenever the core is out of reset
+hfi_bready      out   1      high from one core_clk cycle after the core reset ends until the next core reset
 hfi_bid         in    5
 hfi_bresp       in    2
 hfi_rvalid      in    1      read data, page beats and AtomicSwap old words
-hfi_rready      out   1      high whenever the core is out of reset
+hfi_rready      out   1      as hfi_bready, rising at the same edge
 hfi_rid         in    5
 hfi_rdata       in    512
 hfi_rresp       in    2
@@ -217,14 +217,22 @@ the response on B with the same ID. The word is landed when both have
 arrived, in either order or in the same cycle. A tag is reused only after
 that.
 
-The block takes the lowest free tag when it prepares an AtomicSwap. While the
-swap on offer waits for hfi_awready or hfi_wready, the next one waits inside
-the block with its ID taken but not yet offered. That ID counts as
-outstanding, and an R or B with it would be taken as the swap's response. The
-fabric therefore answers on IDs 16 to 31 only for swaps that it has accepted.
-No ID is taken while PASS_ACTIVE is 0, and a response on a swap ID is then
-ignored. A request waiting inside has not been issued, and what meets it has
-the following outcome:
+The block takes the lowest free tag when it prepares an AtomicSwap. A tag is
+freed at the fourth core_clk edge after the edge that takes its R at the pins,
+or at the edge after the one that takes its B if that is later, and a swap
+prepared at a later edge can take it. A B error that follows a good R by four
+core_clk edges or more frees the tag at the second edge after the B at the
+earliest, and later while the old words of other swaps are being written. Of
+two tags whose words land in one cycle, the higher can therefore be taken
+first.
+
+While the swap on offer waits for hfi_awready or hfi_wready, the next one
+waits inside the block with its ID taken but not yet offered. That ID counts
+as outstanding, and an R or B with it would be taken as the swap's response.
+The fabric therefore answers on IDs 16 to 31 only for swaps that it has
+accepted. No ID is taken while PASS_ACTIVE is 0, and a response on a swap ID
+is then ignored. A request waiting inside has not been issued, and what meets
+it has the following outcome:
 
 ================ ==========================================================================
 Meets it         Outcome
@@ -397,7 +405,9 @@ stops a pass on its own.
 
 After CORE_RESET_SEEN or STREAM_LOST, and after FABRIC_ERROR, software must mark
 the whole window dirty again before the next pass; after LOG_LOST it must do
-the same for the pages that the IOMMU logged during the reset.
+the same for the pages that the IOMMU logged during the reset. A register reset
+clears these events, so after cfg_rst_n software must mark the whole window
+dirty again before the next pass.
 
 Throughput
 ----------

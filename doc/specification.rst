@@ -267,8 +267,8 @@ core cycles of its hand-over. For each bit that it turns into a
 descriptor it writes a one-bit masked clear into the buffer. The buffer then
 holds only the bits still to be sent, and a paused pass goes on from the next
 bit. The buffer has one write port. A landing word cannot wait, because
-hfi_rready is always high. It takes the port, and the clear is written in a
-later cycle.
+hfi_rready stays high while swaps are outstanding. It takes the port, and the
+clear is written in a later cycle.
 
 Staging and page buffers
 ------------------------
@@ -354,8 +354,8 @@ A ready input (strm_ready, hfi_arready, hfi_awready, hfi_wready) drives the
 load enable of its output register through a buffer tree, and the skid buffer
 sits behind that register. The output register therefore knows in the same
 cycle whether its beat was taken. AW and W are offered together and each is
-held until its own handshake. hfi_rready and hfi_bready are high whenever the
-core is out of reset.
+held until its own handshake. hfi_rready and hfi_bready fall only in a core
+reset, and rise after it as the Interface chapter gives under Ports.
 
 Clocks and crossings
 --------------------
@@ -952,9 +952,10 @@ Register block
 - csr_awready and csr_wready rise together one cfg_clk cycle after both
   valids are seen with no write in progress. The write acts on the edge at
   which csr_bvalid rises, and the next write is taken after the B handshake.
-  csr_arready rises one cycle after csr_arvalid, and csr_rvalid with the data
-  one cycle after that. A counter is sampled at the core edge between those
-  two cfg_clk edges.
+  csr_arready rises one cycle after csr_arvalid, and csr_rvalid rises with
+  the data at the cfg_clk edge after the handshake, as csr_bvalid does. A
+  counter is sampled at the core edge between the handshake edge and that
+  one.
 - CONTROL acts only when csr_wstrb[0] is set. Offsets 0x014 to 0x01C and
   0x068 upwards answer SLVERR. csr_irq follows EVENTS and IRQ_ENABLE one
   cfg_clk cycle later.
@@ -971,8 +972,8 @@ Register block
 Harvester and walker
 ~~~~~~~~~~~~~~~~~~~~
 
-- From the cfg_clk edge at which a PAUSE or STOP write acts, no new
-  AtomicSwap offer starts. An offer already made is held to its handshakes.
+- No AtomicSwap offer starts after the cfg_clk edge at which a PAUSE or STOP
+  write acts. An offer already made is held to its handshakes.
   A request waiting inside stays there while paused, and STOP or a stream
   loss cancels it and frees its tag.
 - A stream loss acts exactly as STOP, so landed words are still walked.
@@ -990,8 +991,7 @@ Harvester and walker
   writes the word again as all ones, in a cycle with no R write.
   WORDS_HARVESTED and SWAP_ERRORS can each step by 2 in one cycle.
 - R or B with an ID that is not outstanding or already answered is ignored,
-  and so is B with hfi_bid[4] low. hfi_bready rises one core cycle after the
-  core reset ends.
+  and so is B with hfi_bid[4] low.
 - PAUSE stops new descriptors at once. A descriptor already offered when PAUSE
   rises is still written, so at most one is written while PAUSE is 1.
 - The walker makes one one-bit clear for each descriptor, at its handshake,
