@@ -108,8 +108,10 @@ endif
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/mps.odb $(BUILD)/eco/mps.spef flow/config.tcl $(SETTINGS) flow/final.tcl flow/view.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
+# the extraction is copied with its date, so the stage's outputs are dated after their inputs' stamp
 $(BUILD)/final/mps.v $(BUILD)/final/mps.lef $(BUILD)/final/mps.sdc $(BUILD)/final/mps.spef &: $(BUILD)/final/inputs.sha256
 	$(call layout_stage,flow/final.tcl,$(BUILD)/final/final.log)
+	touch $(BUILD)/final/mps.v $(BUILD)/final/mps.lef $(BUILD)/final/mps.sdc $(BUILD)/final/mps.spef
 
 # each corner's timing view in a session of its own
 $(BUILD)/final/mps_%.lib: $(BUILD)/final/inputs.sha256

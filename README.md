@@ -58,7 +58,6 @@ Known weaknesses, which fail no check:
 - The register files have a typical Liberty view only, so every figure that rests on their timing or power, the IR drop included, is an estimate.
 - The hand-off views' clock-to-output arcs carry no derating, while their input checks do, so the chip derates the block's delay arcs itself (integration notes). The views leave out the ports' driving cell, so the inputs read 1 to 28 ps better than at sign-off.
 - The walk rate is checked exactly only on the last half of a window, which the pins show (`runs/mutants.rst`).
-- The final stage's copy of the extraction keeps its source's date, so make takes the stage as out of date and runs it again for each target that needs a level's final views (about five minutes a time, twice in one call for ECO 2's hand-off). The rerun writes the same netlist and extraction, as the release run's hashes show, but the GDS carries the time of writing.
 - The start-state runs take the eight tests without resets from one random state each and the four reset tests from three.
 - ECO 1's cone cells all take the strongest super-low-threshold size of their function, which the tree over the slots into IDLE needed; none was sized down where it has slack (57 um2 of cell area).
 - The outer bounds of the two reset windows (core cycles 1 and 6, net cycle -1) rest on a synchronizer that resolves late, which simulation cannot show; the bench checks them only where simulation resolves early.
