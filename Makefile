@@ -137,7 +137,9 @@ LEVEL ?= $(basename $(notdir $(SIGNOFF_CONFIG)))
 sim:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench$(SIGNOFF_TAG)
 
-signoff-early: $(BUILD)/place/mps.def
+# an ECO level, which has no placement stage of its own, gives its ECO layout
+EARLY_DEF ?= $(BUILD)/place/mps.def
+signoff-early: $(EARLY_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-early$(SIGNOFF_TAG)
 
 check-floorplan: $(BUILD)/place/mps.def

@@ -173,6 +173,10 @@ eco2-checks: eco2-final $(GRADE_PORT_REFERENCE)
 	$(ECO2_MAKE) spare-report || status=1; \
 	exit $$status
 
+.PHONY: eco2-signoff-early
+eco2-signoff-early: eco2
+	$(ECO2_MAKE) EARLY_DEF=$(ECO2)/eco/mps.def signoff-early
+
 eco2-handoff: eco2-final
 	$(ECO2_MAKE) handoff
 

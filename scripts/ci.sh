@@ -19,6 +19,7 @@ function_steps=(
 block_steps=(
   "flow:make flow"
   "eco1-flow:make eco1"
+  "eco1-early:make eco1-signoff-early"
   "early:make signoff-early"
   "equivalence:make equivalence"
   "scan-shift:make scan-shift"
@@ -37,6 +38,7 @@ block_steps=(
 revision_steps=(
   "mapping-trials:make mapping-trials R2_INPUTS="
   "mps_r2-flow:make mps_r2-flow R2_INPUTS="
+  "mps_r2-early:make mps_r2-signoff-early R2_INPUTS="
   "mps_r2-floorplan:make mps_r2-check-floorplan R2_INPUTS="
   "mps_r2-spares:make mps_r2-spare-report R2_INPUTS="
   "spare-report-selftest:make mps_r2-spare-report-selftest R2_INPUTS="
@@ -44,6 +46,7 @@ revision_steps=(
   "mps_r2-equivalence:make mps_r2-equivalence R2_INPUTS="
   "mps_r2-equivalence-selftest:make mps_r2-equivalence-selftest R2_INPUTS="
   "eco2-flow:make eco2 R2_INPUTS="
+  "eco2-early:make eco2-signoff-early"
   "eco2-route:make eco2-route"
   "eco2-equivalence:make eco2-equivalence"
   "eco2-function:make eco2-signoff-function"
