@@ -766,3 +766,65 @@ insertion with spare flops as sinks, and the sign-off and CI times, and found th
      - Each domain keeps its chain count, and its chains stay within one flop of each other.
      - The floorplan gate's chain balance item, its refusal of a layout with one flop moved between
        chains (``make check-chains-selftest``), and scan shift through every chain of the revision.
+
+Release 1.6
+-----------
+
+The plan for release 1.6 (ECO 3, which repairs the beat kept on offer across a core reset and the
+stream sequence that a core reset cleared) was reviewed once, given the requirements, the patched RTL,
+the change list and ECO stage, the two ECO layouts and the documents. It worked through core resets
+with the header, a middle beat and the last beat kept and taken during and after the reset, two core
+resets 60 ns apart, a stream reset alone and with either reset inside the other, and the gate-level
+plan against the patched RTL. It found E3-1 to E3-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E3-1
+     - The new source's buffers were grouped by count along the long axis, and a repeater of the old
+       reset tree whose loads all moved took the new source in their place. One such repeater stood
+       at the far end of a chain from the west edge, so a spare BUFx2 drove 169 um and its load saw
+       327 ps of slew against 320 ps. On the grade one enable buffer drove 204 um (402 ps).
+     - serious
+     - A repeater takes the new source only within 30 um of its loads; one farther off stays on the
+       old tree without a load. The clock gates' enable is one NAND2 feeding a buffer for each group
+       of four neighbouring gates.
+     - The ECO stage's electrical count (0 slew, capacitance and fanout violations on both levels)
+       and sign-off's electrical check.
+   * - E3-2
+     - With the sequence cleared at a stream reset and the receiver keeping its copies, a page sent
+       again after the reset carries a smaller sequence than the copy the receiver holds (the
+       protocol model fails with "later copy carries an earlier sequence").
+     - serious
+     - The integration notes require net_rst_n to make the receiver forget its copies' sequences.
+       The page model restarts the sequence at a net reset and resets the receiver's sequences with
+       it, and the variant that keeps them must fail.
+     - ``make model`` (page_lifecycle passes, counterexample 12 fails as required).
+   * - E3-3
+     - On the levels without ECO 3, a kept last beat taken after the reset frees a buffer of the
+       emptied staging. Where a later page is already staged, that page goes out with another
+       page's data, not only the stop that the first description gave.
+     - serious
+     - The integration notes, the README and the release notes give both outcomes for those levels.
+     - A unit simulation of the framer, staging and read engine in the review (mismatched beats on
+       ECO 2's RTL, none on ECO 3's). The bench's case covers the empty-staging outcome only, which
+       the README lists.
+   * - E3-4
+     - A read offered before a stream reset and taken after the clear takes sequence 0 and is
+       discarded, so the first page sent carries 1, where the draft said 0.
+     - minor
+     - The Interface chapter states it (Stream).
+     - The bench's model, which counts the reads taken since the last stream reset, in the reset_net
+       case of a read offered across the reset.
+   * - E3-5
+     - ID[15:8] reads the same on each ECO 3 level as on its base, so software cannot tell them
+       apart.
+     - minor
+     - None: ECO 3 changes no register, and the chip knows the level that it takes.
+     - The integration notes' ECO 3 section.

@@ -219,15 +219,17 @@ Resets what each does at the ports.
 ============ ========== ==============================================================================
 Reset        Minimum    What it does alone
 ============ ========== ==============================================================================
-core_rst_n   32 ns      Clears the pass, slots, queues, counters and stream sequence and drops the AXI
-                        requests. A page already begun on the stream ends with strm_last and
-                        strm_error. CORE_RESET_SEEN is set. The registers keep their values.
+core_rst_n   32 ns      Clears the pass, slots, queues and counters, but not the stream sequence, and
+                        drops the AXI requests. A page already begun on the stream ends with
+                        strm_last and strm_error. CORE_RESET_SEEN is set. The registers keep their
+                        values.
 cfg_rst_n    32 ns      Clears the registers, events and interrupt enables, and csr_irq falls. A
                         running pass goes on with its copy of the window.
 iommu_rst_n  32 ns      Empties the dirty-log FIFO and sets LOG_LOST. dlog_ready is low until the
                         FIFO has reopened.
-net_rst_n    32 ns      Empties staging, drops strm_valid, sets STREAM_LOST and stops the pass as a
-                        STOP does. The first beat after it is a header.
+net_rst_n    32 ns      Empties staging, drops strm_valid, clears the stream sequence, sets
+                        STREAM_LOST and stops the pass as a STOP does. The first beat after it is a
+                        header.
 ============ ========== ==============================================================================
 
 Two resets must reach beyond the block:
@@ -238,7 +240,10 @@ Two resets must reach beyond the block:
   reset under a reused ID or in a new page buffer.
 - net_rst_n must also reset the transport's receive side. The block drops a
   page in the middle of its beats, and the receiver must discard the partial
-  page.
+  page. The block's stream sequence starts again from 0, so the receiver must
+  also forget the sequences of the copies that it holds, or it would keep an
+  older copy against a newer one with a smaller sequence. A core reset leaves
+  the sequence rising, and the receiver keeps its copies across it.
 
 Guest writes
 ------------
@@ -398,7 +403,8 @@ Level ``mps_1250`` is the block implemented again for the DPU's faster bin: core
 net_clk and scan_clk, the port budgets of Port timing, the outline, the pins and the register files
 are those of release 1.2, and so is the function, so the chip can take either grade in the same slot.
 ``make mps_1250-handoff`` writes the grade's views to ``build/mps_1250/handoff/``, with the same
-files as the block's, and ``make mps_1250-handoff-check`` reads them back.
+files as the block's, and ``make mps_1250-handoff-check`` reads them back. The chip takes the grade
+with ECO 3, as level ``mps_1250_eco3`` (section ECO 3).
 
 The chip's trees, balanced to release 1.2, serve the grade too. The mean clock arrival at each
 interface's port registers lies within 10 ps of release 1.2's at SS and at FF, as the clock report
@@ -528,6 +534,29 @@ chapter, section ECO 2). Software that stops a paused pass by a read-modify-writ
 needs a second write to clear PAUSE. The ports, pins, clock arrivals and scan chains are the
 revision's. ``make eco2-handoff`` and ``make eco2-handoff-check`` write and read back its views in
 ``build/mps_r2_eco2/handoff/``.
+
+ECO 3
+-----
+
+Level ``mps_r2_eco3`` is ECO 3 on ECO 2's routed database, made in metal only with spare cells.
+Level ``mps_1250_eco3`` is ECO 3 on the speed grade's routed database, made with new cells, because
+the grade has no spares. Both carry the same change to a core reset on the stream side (Interface
+chapter, sections Stream, Resets and ECO 3). The delivered top is ``mps_r2_eco3``, and the grade
+offered to the chip is ``mps_1250_eco3``. The other levels keep their databases and lack the
+change. On them a core reset clears the stream sequence, so a page sent again after it carries a
+smaller sequence than its earlier copy. A page's last beat that is kept on offer across a core reset
+and taken after it frees a page buffer of the emptied staging: the block then stops until another
+core or stream reset, or, where a later page is already staged, sends a page with another page's data.
+
+Software and the chip see the following differences. The sequence goes on rising across a core
+reset, and only net_rst_n, which also resets the transport's receive side, starts it again at 0. The
+receiver may hold strm_ready low across a core reset, and the block goes on with its next pass
+whether the kept beat is taken during the reset or after it. Nothing changes at the registers.
+ID[15:8] reads 0x03 on ``mps_r2_eco3``, as ECO 2 gives it, and 0x02 on ``mps_1250_eco3``, as the
+grade gives it, since the grade lacks ECO 2. The outline, ports, pins and scan chains are those of
+each level's base. ``make eco3-handoff`` and ``make eco3-handoff-check`` write and read back the
+views of ``mps_r2_eco3`` in ``build/mps_r2_eco3/handoff/``, and ``make grade3-handoff`` and
+``make grade3-handoff-check`` those of ``mps_1250_eco3`` in ``build/mps_1250_eco3/handoff/``.
 
 Known limitations
 -----------------

@@ -270,7 +270,8 @@ Stream
 
 Each page goes out as one header beat and 64 data beats, back to back when the
 receiver is ready. strm_last marks the 64th data beat. Once strm_valid is high
-it stays high, with the same beat, until the beat is taken, except in a reset.
+it stays high, with the same beat, until the beat is taken, except in a stream
+reset.
 
 Header beat fields of strm_data:
 
@@ -288,10 +289,16 @@ Data beat k (1 to 64) carries bytes 64(k-1) to 64(k-1)+63 of the page, byte j
 of the beat in strm_data[8j+7:8j], as the host fabric returned it.
 
 The stream sequence is a 48-bit count of page reads, assigned when the read is
-issued and cleared by a core reset. Pages leave in the order in which their
-reads were issued, so consecutive pages carry consecutive sequences, and a
-later copy of a page always carries a larger sequence. A stream reset discards
-the pages in staging and in flight, so a gap in the sequence follows it.
+issued. A stream reset clears it while staging is closed, and the count starts
+again from 0 at the first read taken after that. A read that was offered
+before the reset and is taken only after the clear takes 0 and is discarded,
+so the first page sent then carries 1. A core reset does not clear the
+sequence, because the receiver keeps its copies and their sequences across a
+core reset, so the sequence goes on rising. Pages leave in the order in which their reads were
+issued, so between stream resets a later copy of a page always carries a
+larger sequence, and consecutive pages carry consecutive sequences except for
+the gap that a core reset leaves where it discards pages in staging and in
+flight.
 
 Dirty log
 ---------
@@ -382,11 +389,15 @@ the clear, however the resets overlap.
 ============ ====================================================================================
 Reset alone  Effect
 ============ ====================================================================================
-core_rst_n   Every core function stops and is cleared: pass, slots, queues, counters and the
-             stream sequence. AXI requests and hfi_rready and hfi_bready drop. The stream side
-             ends a page that it has begun with one beat carrying strm_last and strm_error, and
-             empties staging; its next beat is a header. CORE_RESET_SEEN is set, because dirty
-             bits of words whose AtomicSwaps were outstanding are lost. The register values stay.
+core_rst_n   Every core function stops and is cleared: pass, slots, queues and counters, but not
+             the stream sequence (Stream). AXI requests and hfi_rready and
+             hfi_bready drop. The stream side keeps the beat on offer until it is taken, ends a
+             page that it has begun with one beat carrying strm_last and strm_error, and empties
+             staging. Its next beat after that is a header. The kept beat frees no page buffer,
+             so staging is empty when the reset ends and the block goes on with its next pass,
+             whether the receiver takes that beat during the reset or after it. CORE_RESET_SEEN
+             is set, because dirty bits of words whose AtomicSwaps were outstanding are lost. The
+             register values stay.
 cfg_rst_n    The registers, events and IRQ enables are cleared and csr_irq falls. A running pass
              goes on with its copy of the window. No start or stop is seen because of the reset,
              neither during it nor after it.
@@ -747,3 +758,12 @@ cycle                                        write's handshake, so that the rese
                                              cfg_rst_n. A write of 0x6 thus leaves PAUSE at 0 and a paused
                                              pass going on unpaused to the end of its window, as before ECO 2.
 ============================================ =================================================================
+
+ECO 3: core reset on the stream side
+------------------------------------
+
+This section belongs to ECO 3, which is built on ECO 2 (level ``mps_r2_eco3``)
+and on the speed grade (level ``mps_1250_eco3``). ECO 3 changes nothing at the
+registers, which read as the level that it is built on gives them. The rules
+of Stream and of Resets for the beat kept on offer at a core reset and for the
+stream sequence are those that ECO 3 builds.

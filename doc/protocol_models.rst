@@ -163,8 +163,10 @@ Page lifecycle:
 #. Marks are ignored on a requeued copy and duplicate descriptors are not
    (counterexample 4). A duplicate descriptor can therefore requeue a
    requeued copy once more in each pass.
-#. The stream sequence counter is not reset by a net reset, so sequences keep
-   increasing across it.
+#. A net reset restarts the stream sequence at 0, and the receiver must then
+   forget the sequences of the copies that it holds (counterexample 12). No
+   other reset clears the sequence, so it keeps rising across a core reset,
+   which the receiver does not see.
 #. At a net reset the read engine marks every outstanding burst for discard.
    The data of a discarded burst is not written to staging, its last beat
    completes its slot as an ordinary completion (a redirtied slot is
@@ -326,6 +328,16 @@ the bench test that the counterexample becomes.
        never issued). It needs a window of three halves.
      - Window of at least three halves with back-to-back swap responses at
        the end of each half. Every set bit must give one descriptor.
+   * - 12
+     - receiver reset with the stream
+     - Page 0 is sent, and a mark during its read requeues it. A net reset
+       restarts the sequence, the requeued copy is read and sent with
+       sequence 0, and the receiver still holds the first copy's larger
+       sequence (later copy carries an earlier sequence).
+     - The receiver lies outside the block, so the integration notes require
+       it (Resets). The bench's model counts sequences from the last stream
+       reset, and a later copy must carry a larger sequence than an earlier
+       one after the same reset.
 
 Results
 -------
@@ -343,9 +355,9 @@ which took about 100 s with all variants.
      - time
      - result
    * - page_lifecycle
-     - 5,712,051
-     - 18,673,103
-     - 40 s
+     - 7,649,275
+     - 24,978,590
+     - 51 s
      - no error, all 5 covers hit
    * - slot_pipeline
      - 206,406
@@ -358,4 +370,4 @@ which took about 100 s with all variants.
      - 2 s
      - no error, all 4 covers hit
 
-Each of the eleven variants failed with its expected error in under 2 s.
+Each of the twelve variants failed with its expected error in under 2 s.

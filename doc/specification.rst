@@ -73,7 +73,7 @@ host address      52     page aligned for page reads, 8-byte aligned for AtomicS
 bitmap word index 34     window word i is WINDOW_FIRST + i modulo 2^34
 descriptor        64     page number in bits 39:0, pass generation in bits 63:40
 slot record       64     host frame in bits 39:0, pass generation in bits 63:40
-stream sequence   48     count of page reads, assigned at read issue, cleared by a core reset
+stream sequence   48     count of page reads, assigned at read issue, cleared by a stream reset only
 header FIFO entry 114    page number, generation, sequence, requeued copy, read error
 ================= ====== ================================================================
 
@@ -434,10 +434,11 @@ under Resets. Inside the block it does the following:
 Reset alone  Internal effect
 ============ ==========================================================================================
 core_rst_n   Pass control, slots, read queue, descriptor queue pointers, segment buffer halves, swap
-             tags, outstanding bursts, the stream sequence and the counters return to reset. The core
-             side of both crossing FIFOs raises a clear. On the net side the framer ends a page it has
-             begun with one beat carrying strm_last and strm_error, then empties staging. The core's
-             copies of the START and STOP toggles follow the register side while the core is in reset.
+             tags, outstanding bursts and the counters return to reset, but not the stream sequence.
+             The core side of both crossing FIFOs raises a clear. On the net side the framer ends a
+             page it has begun with one beat carrying strm_last and strm_error, then empties staging.
+             The core's copies of the START and STOP toggles follow the register side while the core
+             is in reset.
 cfg_rst_n    The registers, events and interrupt enables return to reset. The core's toggle copies
              follow the register side during the reset, and no edge is seen. The pass goes on with the
              core's copy of the window, and a paused pass goes on because PAUSE returns to 0.
@@ -448,7 +449,8 @@ net_rst_n    The framer and the read side of staging clear, and strm_valid drops
              at the reset are received to their last beat and discarded, and their slots complete as
              usual. Staging reopens only when no burst from before the reset is outstanding and the
              clear handshake has ended. No old beat can then land in a buffer under a new header. The
-             stream sequence is not cleared, and a gap follows.
+             core clears the stream sequence while it sees the stream side's clear request, the
+             event that closes staging.
 ============ ==========================================================================================
 
 The minimum length of each reset is 32 ns. A reset must be seen by its own
@@ -916,8 +918,9 @@ Read engine and staging
 - The read engine copies the fetch fields when it first offers the request,
   and the slot tracker holds them until the handshake. Buffer reservation,
   the header entry, the sequence step and PAGES_READ follow one cycle after
-  the handshake. The sequence carried is the value before the step, 0 after
-  a core reset. At most one read is issued in three core cycles.
+  the handshake. The sequence carried is the value before the step, 0 for
+  the first read taken after a stream reset's clear. At most one read is
+  issued in three core cycles.
 - A burst ends on its 64th beat of ID 0, counted. An hfi_rlast that disagrees
   with the count marks the page in error, as a response other than OKAY
   does. A beat of ID 0 with no burst outstanding, and any beat of IDs 1 to 15,
@@ -940,9 +943,13 @@ Stream
 
 - A page has begun once its header is in the output register. At a core
   reset the beat on offer is kept until taken, the beats not yet offered are
-  dropped, and one all-zero beat with strm_last and strm_error follows, unless
-  the beat on offer was already the page's last. A second core reset before
-  that beat is offered issues it again. The ended page is not counted.
+  dropped, and one all-zero beat with strm_last and strm_error follows,
+  unless the beat on offer was already the page's last. A second core reset
+  before that beat is offered issues it again. The framer clears its output
+  register's release flag at the start of the reset, so the kept beat frees
+  no buffer. The ended page is not counted, and neither is a page whose last
+  beat is kept across a core reset, even when that beat is taken after the
+  reset ends.
 - strm_last and strm_error are low whenever strm_valid is low. The buffer is
   released one net_clk cycle after its last beat is taken.
 

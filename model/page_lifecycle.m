@@ -14,6 +14,7 @@ const
   REMARK_AFTER_STREAM_LOST : true;
   BIT_AFTER_WRITE_VISIBLE : true;
   MARKS_IGNORED_ON_REQUEUED_COPY : true;
+  RECEIVER_RESET_WITH_STREAM : true;
 
 type
   page_t : 0 .. PAGES - 1;
@@ -520,6 +521,14 @@ rule "net reset"
 begin
   cover "net reset with a burst outstanding" burst_count > 0;
   resets_left := resets_left - 1;
+  -- the sequence starts again, so the receiver must forget its copies' sequences
+  next_sequence := 0;
+  undefine last_sequence;
+  if RECEIVER_RESET_WITH_STREAM then
+    for p : page_t do
+      undefine destination[p].sequence;
+    end;
+  end;
   undefine headers;
   header_count := 0;
   undefine staged;

@@ -73,6 +73,9 @@ check page_lifecycle_early_bit page_lifecycle \
   "destination holds the newest data after the final pass" \
   "s/BIT_AFTER_WRITE_VISIBLE : true;/BIT_AFTER_WRITE_VISIBLE : false;/" \
   "s/NET_RESETS : 1;/NET_RESETS : 0;/"
+check page_lifecycle_receiver_kept page_lifecycle \
+  "later copy carries an earlier sequence" \
+  "s/RECEIVER_RESET_WITH_STREAM : true;/RECEIVER_RESET_WITH_STREAM : false;/"
 check page_lifecycle_unbounded_marks page_lifecycle \
   "marks requeued a slot twice in one claim" \
   "s/MARKS_IGNORED_ON_REQUEUED_COPY : true;/MARKS_IGNORED_ON_REQUEUED_COPY : false;/"
