@@ -47,7 +47,7 @@ define content_stamp
 endef
 
 # the ECOs' folders take their layouts from their ECO stages, and only the later rules below
-ifeq ($(filter $(BUILD),build/mps_eco1 build/mps_r2_eco2),)
+ifeq ($(filter $(BUILD),build/mps_eco1 build/mps_r2_eco2 build/mps_r2_eco3 build/mps_1250_eco3),)
 $(BUILD)/synth/inputs.sha256: $(SYNTH_RTL) $(CONSTRAINTS) tools/synth.tcl FORCE
 	$(call content_stamp,SLOTS=$(SLOTS))
 
@@ -272,27 +272,31 @@ include handoff.mk
 include eco1.mk
 include mps_1250.mk
 include r2.mk
+include eco3.mk
 
-# The whole sign-off: the five levels from a clean build to GDS, then the command on each level with the
+# The whole sign-off: the seven levels from a clean build to GDS, then the command on each level with the
 # project's own checks after it, one after another (a level's hand-off copies the clock report that its
-# checks write), in three lanes side by side at three cores a run. Five runs at once took more
-# than the machine's 47 GB, so a lane holds two levels. The runs compare their figures with runs/signoff.csv;
+# checks write), in four lanes side by side at three cores a run. Five runs at once took more
+# than the machine's 47 GB and four took 38 GB, so a lane holds up to two levels. The runs compare their figures with runs/signoff.csv;
 # SIGNOFF_BARS=--release applies the release bars too. signoff-record renews the figures, one level after
 # another, since every run rewrites the file.
 SIGNOFF_BARS ?=
-SIGNOFF_LEVELS := mps mps_eco1 mps_1250 mps_r2 mps_r2_eco2
-SIGNOFF_LANES := mps,mps_r2_eco2 mps_eco1,mps_r2 mps_1250
+SIGNOFF_LEVELS := mps mps_eco1 mps_1250 mps_r2 mps_r2_eco2 mps_r2_eco3 mps_1250_eco3
+SIGNOFF_LANES := mps,mps_r2_eco2 mps_eco1,mps_r2 mps_1250,mps_1250_eco3 mps_r2_eco3
 lane_checks_mps := cell-report clock-report scan-shift xcheck equivalence check-floorplan check-route start-states
 lane_checks_mps_eco1 := eco1-checks eco1-bench-unpatched
 lane_checks_mps_1250 := mps_1250-checks
 lane_checks_mps_r2 := mps_r2-checks mps_r2-handoff-check mapping-trials
 lane_checks_mps_r2_eco2 := eco2-checks eco2-bench-unpatched eco2-handoff-check
+lane_checks_mps_r2_eco3 := eco3-checks eco3-bench-unpatched eco3-handoff-check
+lane_checks_mps_1250_eco3 := grade3-checks grade3-handoff-check
 
 # what several lanes read is made before they start
 SIGNOFF_SHARED = $(GRADE_PORT_REFERENCE) $(ECO1)/unpatched.json $(ECO2)/unpatched.json $(ECO2)/synth/mps.v \
-  $(ECO2)/map/trial.v $(R2)/trial/synth/mps.v $(R2)/trial/map/trial.v
+  $(ECO2)/map/trial.v $(R2)/trial/synth/mps.v $(R2)/trial/map/trial.v $(ECO3)/unpatched.json $(ECO3)/synth/mps.v \
+  $(GRADE3)/design.json $(GRADE3)/synth/mps.v
 
-signoff: all eco1-final mps_1250-final mps_r2-final eco2-final $(SIGNOFF_SHARED)
+signoff: all eco1-final mps_1250-final mps_r2-final eco2-final eco3-final grade3-final $(SIGNOFF_SHARED)
 	@mkdir -p build/signoff
 	@$(foreach level,$(SIGNOFF_LEVELS),printf '%s\n' '{ signoff run signoff/$(level).toml -j 3 $(SIGNOFF_BARS) --out build/signoff/$(level); \
 	  status=$$?; for check in $(lane_checks_$(level)); do $(MAKE) $$check || status=1; done; \
@@ -306,7 +310,7 @@ signoff: all eco1-final mps_1250-final mps_r2-final eco2-final $(SIGNOFF_SHARED)
 	  [ "$$(cat build/signoff/level-$$level.status)" = 0 ] || { echo "level $$level failed"; status=1; }; \
 	done; exit $$status
 
-signoff-record: all eco1-final mps_1250-final mps_r2-final eco2-final
-	for level in mps mps_eco1 mps_1250 mps_r2 mps_r2_eco2; do \
+signoff-record: all eco1-final mps_1250-final mps_r2-final eco2-final eco3-final grade3-final
+	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --record --out build/signoff/$$level || exit 1; \
 	done

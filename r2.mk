@@ -65,23 +65,25 @@ endif
 # Mapping trials: a change at the data inputs of the registers that it touches, found on the netlist of mps_r2
 # and mapped onto the spares' functions alone; the spliced netlist must prove equal to the changed sources'
 # synthesis. ECO 2 is one; a swap of one read-data bit's source is the other, which sizes the clusters too.
+# Arguments: folder, change list, the netlist that the plan reads, the netlist that takes the splice, and the
+# layout whose places group a change's buffered loads, if any.
 ECO_LEFS := $(filter-out %tech_1x_201209.lef,$(KIT_LEFS))
 define mapping_trial
-$(1)/map/inputs.sha256: $(R2)/synth/mps.v $(2) scripts/eco_map.py scripts/eco_cones.py tools/eco_map.tcl FORCE
+$(1)/map/inputs.sha256: $(3) $(4) $(5) $(2) scripts/eco_map.py scripts/eco_cones.py tools/eco_map.tcl FORCE
 	$$(call content_stamp)
 
 $(1)/map/anchors.json: $(1)/map/inputs.sha256
-	python3 scripts/eco_map.py plan $(R2)/synth/mps.v $(2) --lef $(ECO_LEFS) --liberty $(ECO1_LIBERTY) --out $(1)/map
+	python3 scripts/eco_map.py plan $(3) $(2) --lef $(ECO_LEFS) --liberty $(ECO1_LIBERTY) --out $(1)/map $(if $(5),--def $(5))
 
 $(1)/map/trial.v $(1)/map/edits.tcl $(1)/map/map.rpt &: $(1)/map/anchors.json
-	for change in $$$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))))' $(1)/map/anchors.json); do \
+	for change in $$$$(python3 -c 'import json, sys; print(" ".join(name for name, anchor in json.load(open(sys.argv[1])).items() if "kind" not in anchor))' $(1)/map/anchors.json); do \
 	  $$(call map_change,$(1)/map/$$$$change.mapped.v,$(1)/map/$$$$change.v,eco_$$$$change,$(1)/map/$$$$change.log) || exit 1; \
 	done
-	python3 scripts/eco_map.py splice $(R2)/synth/mps.v $(1)/map --lef $(ECO_LEFS) \
+	python3 scripts/eco_map.py splice $(4) $(1)/map --lef $(ECO_LEFS) \
 	  --netlist $(1)/map/trial.v --edits $(1)/map/edits.tcl --report $(1)/map/map.rpt
 endef
-$(eval $(call mapping_trial,$(ECO2),eco2/changes.json))
-$(eval $(call mapping_trial,$(R2)/trial,mps_r2/trial.json))
+$(eval $(call mapping_trial,$(ECO2),eco2/changes.json,$(R2)/synth/mps.v,$(R2)/synth/mps.v,))
+$(eval $(call mapping_trial,$(R2)/trial,mps_r2/trial.json,$(R2)/synth/mps.v,$(R2)/synth/mps.v,))
 
 # the second trial's sources: ECO 1's, with one read-data bit taken from another register
 R2_TRIAL_RTL := $(RTL:rtl/%=$(R2)/trial/rtl/%)
@@ -118,12 +120,12 @@ mapping-trials: $(ECO2)/map/trial.v $(ECO2)/synth/mps.v $(R2)/trial/map/trial.v 
 ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) DESIGN=$(ECO2)/design.json \
   SCHEDULE_TABLE=$(ECO2)/skew_schedule.rst SIGNOFF_CONFIG=signoff/mps_r2_eco2.toml SIGNOFF_TAG=-mps_r2_eco2
 
-$(ECO2)/eco/inputs.sha256: $(R2)/eco/mps.odb $(ECO2)/map/edits.tcl flow/config.tcl flow/eco2.tcl flow/scenes.tcl \
+$(ECO2)/eco/inputs.sha256: $(R2)/eco/mps.odb $(ECO2)/map/edits.tcl flow/config.tcl flow/eco_spares.tcl flow/scenes.tcl \
   $(CONSTRAINTS) FORCE
 	$(call content_stamp)
 
 $(ECO2)/eco/mps.odb: $(ECO2)/eco/inputs.sha256
-	ECO_BASE=$(R2) ECO_EDITS=$(ECO2)/map/edits.tcl $(call layout_stage_in,$(ECO2),flow/eco2.tcl,$(@D)/eco2.log)
+	ECO_BASE=$(R2) ECO_EDITS=$(ECO2)/map/edits.tcl $(call layout_stage_in,$(ECO2),flow/eco_spares.tcl,$(@D)/eco2.log)
 
 $(ECO2)/eco/mps.def $(ECO2)/eco/mps.spef $(ECO2)/eco/drc.rpt $(ECO2)/eco/nets.rpt: $(ECO2)/eco/mps.odb
 

@@ -51,6 +51,12 @@ revision_steps=(
   "eco2-equivalence:make eco2-equivalence"
   "eco2-function:make eco2-signoff-function"
   "eco2-bench-unpatched:make eco2-bench-unpatched"
+  "eco3-flow:make eco3 R2_INPUTS="
+  "eco3-early:make eco3-signoff-early"
+  "eco3-route:make eco3-route"
+  "eco3-equivalence:make eco3-equivalence"
+  "eco3-function:make eco3-signoff-function"
+  "eco3-bench-unpatched:make eco3-bench-unpatched"
 )
 grade_steps=(
   "mps_1250-flow:make mps_1250-flow GRADE_INPUTS="
@@ -58,6 +64,11 @@ grade_steps=(
   "mps_1250-floorplan:make mps_1250-check-floorplan GRADE_INPUTS="
   "mps_1250-route:make mps_1250-check-route GRADE_INPUTS="
   "mps_1250-equivalence:make mps_1250-equivalence GRADE_INPUTS="
+  "grade3-flow:make grade3 GRADE_INPUTS="
+  "grade3-early:make grade3-signoff-early GRADE_INPUTS="
+  "grade3-route:make grade3-route GRADE_INPUTS="
+  "grade3-equivalence:make grade3-equivalence GRADE_INPUTS="
+  "grade3-function:make grade3-signoff-function GRADE_INPUTS="
 )
 
 mkdir -p build/ci

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# usage: eco_map.py plan BASE.v CHANGES.json --lef LEF.. --liberty LIB.. --out DIR
-#        eco_map.py splice BASE.v CHANGES.json DIR --lef LEF.. --netlist OUT.v --edits OUT.tcl --report OUT.txt
+# usage: eco_map.py plan BASE.v CHANGES.json --lef LEF.. --liberty LIB.. --out DIR [--def BASE.def]
+#        eco_map.py splice BASE.v DIR --lef LEF.. --netlist OUT.v --edits OUT.tcl --report OUT.txt
 import argparse
 import json
 import os
@@ -109,14 +109,194 @@ class Tables:
         return found
 
 
+def read_locations(path):
+    """Instance origins from a placed DEF, by the netlist's names."""
+    locations = {}
+    if path:
+        text = open(path).read()
+        for name, x, y in re.findall(r"^\s*-\s+(\S+)\s+\w+\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+            locations[name.replace("\\", "")] = (int(x), int(y))
+    return locations
+
+
+def chunks(pins, locations, size):
+    """Pins in groups of at most size and near-equal length, neighbours together along the long axis."""
+    ordered = sorted(pins, key=lambda pin: locations.get(pin[0], (0, 0)))
+    count = -(-len(ordered) // size)
+    step = -(-len(ordered) // count)
+    return [ordered[start:start + step] for start in range(0, len(ordered), step)]
+
+
+def reset_source(netlist, change, spec, locations):
+    """A register group's synchronous reset taken from another register: the cone pins that read the old
+    source take the new one through buffers, and the group's clock gates are enabled by the new source too."""
+    replaced = register(netlist, spec["replaces"])
+    source = register(netlist, spec["by"])
+    source_pin = [source, "QN"]
+    flops = sorted(name for name in netlist.cells if netlist.is_register(name) and name.startswith(spec["registers"] + "["))
+    if not flops:
+        sys.exit(f"{change}: no register {spec['registers']}")
+    targets = set(flops)
+
+    # every pin of the group's data cones that reads the old source; its gate must feed only the group
+    cone_members = set()
+    for flop in flops:
+        cone_members.update(name for name, _, _ in cone_pins(netlist, netlist.cells[flop][1]["D"]))
+    points = {"direct": [], "inverted": []}
+    for flop in flops:
+        reads = []
+        for name, pin, net in cone_pins(netlist, netlist.cells[flop][1]["D"]):
+            behind = repeaters_back(netlist, net)
+            if behind and behind[0] == replaced and not netlist.cells[name][0].startswith(("INV", "BUF")):
+                reads.append((name, pin, behind[1] % 2))
+        if not reads:
+            sys.exit(f"{change}: the cone of {flop} does not read {replaced}")
+        for name, pin, parity in reads:
+            output = [net for output_pin, net in netlist.cells[name][1].items() if output_pin not in netlist.inputs_of(name)]
+            for load, _ in netlist.loads.get(output[0], []):
+                if load not in cone_members and load not in targets:
+                    sys.exit(f"{change}: {name} also feeds {load}, outside the group")
+            # the new source asserts high where the old one asserts low, so an even parity takes QN as it is
+            flip = 0 if spec.get("same_sense", False) else 1
+            kind = "direct" if (parity + flip) % 2 == 1 else "inverted"
+            if (name, pin) not in points[kind]:
+                points[kind].append((name, pin))
+
+    # A repeater beside the loads that all move takes the new source in their place; an inverter swaps the
+    # polarity that its input needs. One farther off stays on the old source's tree without a load, since
+    # reaching it would take the new source back along the old one's path (a repeater chain from the
+    # west edge to the read engine).
+    reach = spec.get("lift_reach_um", 30) * 1000
+    orphans = []
+
+    def near(repeater, group):
+        if repeater not in locations:
+            return True
+        points = [locations[name] for name, _ in group if name in locations]
+        if not points:
+            return True
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        return abs(locations[repeater][0] - x) + abs(locations[repeater][1] - y) <= reach
+
+    def lift(moving, polarity_of):
+        while True:
+            by_net = {}
+            for name, pin in moving:
+                by_net.setdefault(netlist.cells[name][1][pin], set()).add((name, pin))
+            lifted = False
+            for net, group in by_net.items():
+                driver = netlist.driver.get(net)
+                loads = set(netlist.loads.get(net, []))
+                if not driver or loads != group or not netlist.cells[driver[0]][0].startswith(("BUF", "INV")):
+                    continue
+                if not near(driver[0], group):
+                    if driver[0] not in orphans:
+                        orphans.append(driver[0])
+                    continue
+                kinds = {polarity_of.get(member) for member in group}
+                if len(kinds) != 1:
+                    continue
+                kind = kinds.pop()
+                if netlist.cells[driver[0]][0].startswith("INV") and kind is not None:
+                    kind = {"direct": "inverted", "inverted": "direct"}[kind]
+                moving = [member for member in moving if member not in group] + [(driver[0], "A")]
+                polarity_of[(driver[0], "A")] = kind
+                lifted = True
+                break
+            if not lifted:
+                return moving
+
+    polarity = {member: kind for kind in points for member in points[kind]}
+    moved = lift(points["direct"] + points["inverted"], polarity)
+    points = {kind: [member for member in moved if polarity[member] == kind] for kind in ("direct", "inverted")}
+    gates = []
+    edits = []
+    size = spec.get("loads_per_buffer", 12)
+    for kind, function, master in (("direct", "buf", "BUFx2_ASAP7_75t_R"), ("inverted", "inv", "INVx1_ASAP7_75t_R")):
+        for index, group in enumerate(chunks(points[kind], locations, size) if points[kind] else []):
+            net = f"eco_{change}_{function}{index}"
+            gates.append([f"eco_{change}_{function}{index}", function, master, {"A": ["pin", *source_pin], "Y": ["new", net]}, "Y"])
+            edits.extend([name, pin, ["new", net]] for name, pin in group)
+
+    # the group's clock gates, copies too: enabled by the old enable's register or the new source
+    def leaves(net):
+        found = []
+        for load, pin in netlist.loads.get(net, []):
+            if pin == "CLK" and netlist.is_register(load):
+                found.append(load)
+            elif netlist.cells[load][0].startswith(("BUF", "INV")):
+                found.extend(leaves(netlist.cells[load][1]["Y"]))
+        return found
+
+    def root(net):
+        while net in netlist.driver and netlist.cells[netlist.driver[net][0]][0].startswith("BUF"):
+            net = netlist.inputs_of(netlist.driver[net][0])["A"]
+        return net
+
+    gate_sinks = {}
+    for name, (master, pins) in netlist.cells.items():
+        if master.startswith("ICG"):
+            gate_sinks[name] = leaves(pins["GCLK"])
+    clock_gates = sorted(gate for gate, sinks in gate_sinks.items() if targets & set(sinks))
+    # One enable gate loads each source register once; a buffer drives each group of neighbouring clock
+    # gates, since the group spans the block's length. The buffers come first, so that the gate is placed
+    # between its sources and them.
+    enable_from = register(netlist, spec["enable_from"])
+    enable_pins = lift([(gate, "ENA") for gate in clock_gates], {})
+    enable_net = f"eco_{change}_enable"
+    for index, group in enumerate(chunks(enable_pins, locations, spec.get("loads_per_enable", 4))):
+        branch = f"{enable_net}{index}"
+        gates.append([branch, "buf", "BUFx2_ASAP7_75t_R", {"A": ["new", enable_net], "Y": ["new", branch]}, "Y"])
+        edits.extend([name, pin, ["new", branch]] for name, pin in group)
+    gates.append([enable_net, "nand", "NAND2x1_ASAP7_75t_R",
+                  {"A": ["pin", enable_from, "QN"], "B": ["pin", *source_pin], "Y": ["new", enable_net]}, "Y"])
+
+    # other registers on those clock gates move to the nearest gate of the same enable that clocks none of the group
+    for gate in clock_gates:
+        others = sorted(other for other, sinks in gate_sinks.items() if other not in clock_gates and sinks
+                        and root(netlist.cells[other][1]["ENA"]) == root(netlist.cells[gate][1]["ENA"]))
+        for sink in gate_sinks[gate]:
+            if sink in targets:
+                continue
+            if not others:
+                sys.exit(f"{change}: no clock gate of the old enable for {sink}")
+            here = locations.get(sink, (0, 0))
+            best = min(others, key=lambda other: abs(locations.get(other, (0, 0))[0] - here[0]) + abs(locations.get(other, (0, 0))[1] - here[1]))
+            edits.append([sink, "CLK", ["pin", gate_sinks[best][0], "CLK"]])
+
+    nets = {}
+    for gate in gates:
+        for reference in gate[3].values():
+            if reference[0] == "pin":
+                nets["/".join(reference[1:])] = netlist.cells[reference[1]][1][reference[2]]
+    for _, _, reference in edits:
+        if reference[0] == "pin":
+            nets["/".join(reference[1:])] = netlist.cells[reference[1]][1][reference[2]]
+    return {"kind": "reset_source", "registers": len(flops), "clock_gates": clock_gates, "gates": gates, "points": edits,
+            "nets": nets, "orphans": orphans}
+
+
 def plan(arguments):
     directions = read_directions(arguments.lef)
     functions = read_functions(arguments.liberty)
-    netlist = Netlist(arguments.base, directions)
+    os.makedirs(arguments.out, exist_ok=True)
+    # a layout's netlist drives its scan outputs by assign statements, which no cone reads
+    text = open(arguments.base).read()
+    base = arguments.base
+    if re.search(r"^\s*assign\b", text, re.M):
+        text = re.sub(r"^\s*assign\s+scan_out\[\d+\]\s*=\s*[\w$]+\s*;\n", "", text, flags=re.M)
+        base = os.path.join(arguments.out, "base.v")
+        open(base, "w").write(text)
+    netlist = Netlist(base, directions)
     changes = json.load(open(arguments.changes))
+    locations = read_locations(arguments.def_path)
     os.makedirs(arguments.out, exist_ok=True)
     anchors = {}
     for change, spec in changes.items():
+        if spec.get("kind") == "reset_source":
+            anchors[change] = reset_source(netlist, change, spec, locations)
+            continue
         flop = register(netlist, spec["register"])
         data = netlist.cells[flop][1]["D"]
         ports = {}
@@ -185,6 +365,18 @@ def read_mapped(path, directions):
     return gates
 
 
+def reconnect(text, change, inst, pin, net):
+    """The netlist text with one pin of an instance on another net."""
+    head = re.search(r"\s\\?" + re.escape(inst) + r"\s+\(", text)
+    end = text.find(");", head.end()) if head else -1
+    block = text[head.end():end] if head else ""
+    connection = re.search(r"\." + pin + r"\(([^()]*)\)", block)
+    if not connection:
+        sys.exit(f"{change}: pin {pin} of {inst} not found")
+    block = block[:connection.start()] + f".{pin}({verilog_name(net)})" + block[connection.end():]
+    return text[:head.end()] + block + text[end:]
+
+
 def splice(arguments):
     directions = read_directions(arguments.lef)
     anchors = json.load(open(os.path.join(arguments.folder, "anchors.json")))
@@ -193,8 +385,28 @@ def splice(arguments):
     wires = []
     gate_edits = []
     point_edits = []
+    orphan_edits = []
     report = []
     for change, anchor in anchors.items():
+        if anchor.get("kind") == "reset_source":
+            def net_of(reference):
+                return anchor["nets"]["/".join(reference[1:])] if reference[0] == "pin" else reference[1]
+            report.append(f"{change}: {anchor['registers']} registers, clock gates {' '.join(anchor['clock_gates'])}")
+            for name, function, master, pins, output in anchor["gates"]:
+                wires.extend(reference[1] for reference in pins.values() if reference[0] == "new")
+                connections = ", ".join(f".{pin}({verilog_name(net_of(reference))})" for pin, reference in pins.items())
+                instances.append(f"  {master} {name} ({connections});")
+                gate_edits.append([name, function, master, pins, output])
+                report.append(f"  gate {name}: {master}, " + ", ".join(f"{pin} {net_of(reference)}" for pin, reference in pins.items()))
+            for inst, pin, reference in anchor["points"]:
+                text = reconnect(text, change, inst, pin, net_of(reference))
+                point_edits.append([change, inst, pin, reference])
+                report.append(f"  pin {inst}/{pin} to {net_of(reference)}")
+            for orphan in anchor["orphans"]:
+                report.append(f"  repeater {orphan} stays on the old source without a load")
+                orphan_edits.append(orphan)
+            report.append(f"  {len(anchor['gates'])} gates, {len(anchor['points'])} pins changed")
+            continue
         gates = read_mapped(os.path.join(arguments.folder, f"{change}.mapped.v"), directions)
         rename = {port: anchor["ports"][port]["net"] for port in anchor["ports"]}
         reference = {port: ["pin", *anchor["ports"][port]["pin"]] for port in anchor["ports"]}
@@ -225,14 +437,7 @@ def splice(arguments):
 
         # the point takes the new value
         inst, pin = anchor["point"]
-        head = re.search(r"\s" + re.escape(verilog_name(inst).rstrip()) + r"\s+\(", text)
-        end = text.find(");", head.end()) if head else -1
-        block = text[head.end():end] if head else ""
-        connection = re.search(r"\." + pin + r"\(([^()]*)\)", block)
-        if not connection:
-            sys.exit(f"{change}: pin {pin} of {inst} not found")
-        block = block[:connection.start()] + f".{pin}({rename['new_at_point']})" + block[connection.end():]
-        text = text[:head.end()] + block + text[end:]
+        text = reconnect(text, change, inst, pin, rename["new_at_point"])
         point_edits.append([change, inst, pin, reference["new_at_point"]])
 
     # nets are declared ahead of the first cell, since a changed pin above may name one
@@ -256,6 +461,8 @@ def splice(arguments):
         edits.write("# generated by scripts/eco_map.py from the mapped change; names as the database has them\n")
         edits.write("set eco_gates {\n" + "".join(f"  {tcl(gate)}\n" for gate in gate_edits) + "}\n")
         edits.write("set eco_points {\n" + "".join(f"  {tcl(point)}\n" for point in point_edits) + "}\n")
+        if orphan_edits:
+            edits.write("set eco_orphans {\n" + "".join(f"  {tcl(orphan)}\n" for orphan in orphan_edits) + "}\n")
 
 
 def main():
@@ -267,6 +474,7 @@ def main():
     first.add_argument("--lef", nargs="+", required=True)
     first.add_argument("--liberty", nargs="+", required=True)
     first.add_argument("--out", required=True)
+    first.add_argument("--def", dest="def_path", help="the base layout, whose places group the new buffers' loads")
     second = commands.add_parser("splice")
     second.add_argument("base")
     second.add_argument("folder")

@@ -26,17 +26,15 @@ proc find_inst {name} {
 }
 set nets [dict create]
 set places [dict create]
-foreach gate $eco_gates {
-  lassign $gate name function master pins output
-  foreach {pin reference} $pins {
-    lassign $reference kind first second
-    if {$kind eq "new" || [dict exists $nets $reference]} continue
-    set inst [find_inst $first]
-    set net [[$inst findITerm $second] getNet]
-    if {$net eq "NULL"} { error "pin $second of $first has no net" }
-    dict set nets $reference $net
-    dict set places $reference [$inst getLocation]
-  }
+set references [concat {*}[lmap gate $eco_gates { dict values [lindex $gate 3] }] [lmap point $eco_points { lindex $point 3 }]]
+foreach reference $references {
+  lassign $reference kind first second
+  if {$kind eq "new" || [dict exists $nets $reference]} continue
+  set inst [find_inst $first]
+  set net [[$inst findITerm $second] getNet]
+  if {$net eq "NULL"} { error "pin $second of $first has no net" }
+  dict set nets $reference $net
+  dict set places $reference [$inst getLocation]
 }
 
 # unused spares by function, with their cluster's tie nets
@@ -55,7 +53,9 @@ foreach inst [$block getInsts] {
   if {$function ne ""} { dict lappend spares $function $inst }
 }
 
-# each gate on the nearest unused spare of its function, measured from the pins it joins
+# Each gate goes on the nearest unused spare of its function, measured from the pins it joins, where a new
+# net's place is the centre of the pins that take it. A level without spares (ECO_NEW_CELLS) gets new cells
+# of the mapped masters there instead, legalized with every old cell locked.
 proc center {locations} {
   set x 0.0
   set y 0.0
@@ -65,9 +65,20 @@ proc center {locations} {
   }
   list [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]
 }
+set point_places [dict create]
 foreach point $eco_points {
   lassign $point change inst_name pin reference
-  dict set places $reference [[find_inst $inst_name] getLocation]
+  if {[lindex $reference 0] eq "new"} { dict lappend point_places $reference [[find_inst $inst_name] getLocation] }
+}
+dict for {reference locations} $point_places { dict set places $reference [center $locations] }
+set new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS) eq "1"}]
+if {$new_cells} {
+  set fill_masters [lmap name $filler_cells { string map {* ""} $name }]
+  set old_cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $fill_masters} { lappend old_cells $inst }
+  }
+  remove_fillers
 }
 set taken [dict create]
 foreach gate $eco_gates {
@@ -77,6 +88,14 @@ foreach gate $eco_gates {
     if {[dict exists $places $reference]} { lappend locations [dict get $places $reference] }
   }
   set target [center $locations]
+  if {$new_cells} {
+    set best [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $best setLocation [expr {int([lindex $target 0])}] [expr {int([lindex $target 1])}]
+    $best setPlacementStatus PLACED
+    dict set assigned $name $best
+    puts [format "eco gate %s (%s) is a new %s" $name $function $master]
+    continue
+  }
   set best ""
   foreach inst [expr {[dict exists $spares $function] ? [dict get $spares $function] : {}}] {
     if {[dict exists $taken [$inst getName]]} continue
@@ -92,6 +111,18 @@ foreach gate $eco_gates {
   foreach {pin reference} $pins { dict set places $reference [$best getLocation] }
   puts [format "eco gate %s (%s) takes %s %s, %.1f um from the pins it joins" $name $function [$best getName] \
     [[$best getMaster] getName] [expr {$best_gap / double($dbu)}]]
+}
+if {$new_cells} {
+  set locked {}
+  foreach inst $old_cells {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+  check_placement -verbose
 }
 
 # Spares are reconnected: each leaves its tie nets for the change's nets, and the changed pins take the new
@@ -135,21 +166,26 @@ foreach point $eco_points {
   puts "eco point $change: $inst_name/$pin"
 }
 
-# a gate whose output lost its last load is out of use
+# A gate whose output lost its last load is out of use, unless the plan names it as a repeater that stays
+# on its old source's tree.
+if {![info exists eco_orphans]} { set eco_orphans {} }
 set unused 0
 dict for {name net} $touched {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
-      puts "eco gate out of use: [[$iterm getInst] getName]"
-      incr unused
+    if {![$iterm isOutputSignal] || [string match spare_* [[$iterm getInst] getName]]} continue
+    if {[[$iterm getInst] getName] in $eco_orphans} {
+      puts "eco repeater left without a load: [[$iterm getInst] getName]"
+      continue
     }
+    puts "eco gate out of use: [[$iterm getInst] getName]"
+    incr unused
   }
 }
 if {$unused} { error "$unused gates fall out of use; tie their inputs and list them as spares" }
 puts "eco gates out of use: none"
-puts [format "eco changes: %d spares connected, %d pins changed, %d nets touched" \
-  [llength $eco_gates] [llength $eco_points] [dict size $touched]]
+puts [format "eco changes: %d %s, %d pins changed, %d nets touched" \
+  [llength $eco_gates] [expr {$new_cells ? "new cells" : "spares connected"}] [llength $eco_points] [dict size $touched]]
 
 # every other net stands as special wiring, which neither router moves, while the touched ones are routed
 set held {}
@@ -190,6 +226,37 @@ detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
 for {set call 1} {$call < 3 && [violations $eco_dir/drc.rpt] > 0} {incr call} {
   detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
 }
+
+# A violation against a held net cannot be mended while that net stands still, so such a neighbour loses
+# its wires and is routed again with the touched nets.
+proc violating_nets {report} {
+  set file [open $report]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $file]]]
+  close $file
+  lmap name $names { string range $name 4 end }
+}
+for {set round 1} {$round < 3 && [violations $eco_dir/drc.rpt] > 0} {incr round} {
+  set released 0
+  foreach name [violating_nets $eco_dir/drc.rpt] {
+    set index [lsearch -exact -index 0 [lmap entry $held { list [[lindex $entry 0] getName] }] $name]
+    if {$index < 0} continue
+    lassign [lindex $held $index] net wire
+    foreach special [$net getSWires] { odb::dbSWire_destroy $special }
+    $wire attach $net
+    $net clearSpecial
+    odb::dbWire_destroy [$net getWire]
+    set held [lreplace $held $index $index]
+    dict set touched $name $net
+    incr released
+    puts "eco neighbour released: $name"
+  }
+  if {!$released} break
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -congestion_report_file $eco_dir/congestion.rpt
+  detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
+}
 puts "router violations [violations $eco_dir/drc.rpt]"
 
 # the held nets take their own wires back
@@ -201,6 +268,11 @@ foreach entry $held {
 }
 foreach {reference net} $nets {
   if {[lindex $reference 0] eq "new"} { $net setSigType SIGNAL }
+}
+if {$new_cells} {
+  filler_placement $filler_cells
+  global_connect
+  check_placement
 }
 write_db $eco_dir/mps.odb
 write_def $eco_dir/mps.def

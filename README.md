@@ -79,7 +79,7 @@ Known weaknesses, which fail no check:
 | `make signoff-function` | bench, coverage and mutants through the sign-off command |
 | `make check-route` | gates the routed layout: macros, supply pins, grid, opens, router violations, constraints, and any negative slack not listed in `signoff/pending` for the level (`LEVEL:slack:ITEM`) |
 | `make model` | runs the protocol models (outside CI; needs rumur) |
-| `make signoff` | rebuilds the five levels from a clean checkout to GDS and runs sign-off on each with the project's own checks, in three lanes side by side; `SIGNOFF_BARS=--release` adds the release bars (outside CI) |
+| `make signoff` | rebuilds the seven levels from a clean checkout to GDS and runs sign-off on each with the project's own checks, in four lanes side by side; `SIGNOFF_BARS=--release` adds the release bars (outside CI) |
 | `make eco1` | ECO 1: patches a copy of the sources, synthesizes it, and runs the ECO stage on the routed release database |
 | `make eco1-final`, `make eco1-handoff`, `make eco1-handoff-check` | the ECO layout's GDS and views, and its hand-off views in `build/mps_eco1/handoff/` with their read-back |
 | `make eco1-checks` | the own checks on the ECO layout: cell and clock reports, route and floorplan gates, equivalence and its refusal against the released RTL, scan shift, four-state check |
@@ -93,10 +93,15 @@ Known weaknesses, which fail no check:
 | `make eco2`, `make eco2-final` | ECO 2 in metal only on the revision's routed database, and its GDS and views |
 | `make eco2-checks`, `make eco2-handoff-check` | the own checks on ECO 2's layout, its refusal against the revision, and its hand-off views read back |
 | `make eco2-signoff-function`, `make eco2-bench-unpatched` | ECO 2's bench, coverage and mutants, and its bench on the revision's RTL, where each changed case must fail |
+| `make eco3`, `make eco3-final` | ECO 3 on ECO 2's routed database with spares in metal only, and its GDS and views |
+| `make grade3`, `make grade3-final` | ECO 3 on the grade's routed database with new cells, and its GDS and views |
+| `make eco3-checks`, `make grade3-checks` | the own checks on each ECO 3 layout: cell and clock reports, route and floorplan gates, equivalence and its refusal against the level below, scan shift, four-state check (and the spare report on ECO 2's base) |
+| `make eco3-handoff-check`, `make grade3-handoff-check` | each ECO 3 level's hand-off views, written and read back |
+| `make eco3-signoff-function`, `make grade3-signoff-function`, `make eco3-bench-unpatched` | ECO 3's bench, coverage and mutants at each level, and its bench on ECO 2's RTL, where each changed case must fail |
 | `make check-chains-selftest` | the floorplan gate's refusal of chains out of balance within a domain |
 | `make signoff-record` | renews `runs/signoff.csv` from a whole run of each level, one after another |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs four groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1 and the grade, ECO 1's bench on the released RTL, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, ECO 1's stage, and the block's early sign-off, gates, equivalence, scan shift, four-state check and self-tests; the grade's flow through detailed routing with its early sign-off, gates and equivalence; and, once ECO 1's stage has run, the mapping trials, the revision's flow through detailed routing with its floorplan and route gates, spare report and its self-test, equivalence and its self-test, then ECO 2's stage, route gate and equivalence, its bench, coverage and mutants, and its bench on the revision's RTL. Every level that CI builds has its early sign-off (`signoff run --early`) as a step that fails CI when it fails: the block and the grade on their placed layouts, the revision on its placed layout, and ECO 1 and ECO 2 on their ECO layouts (`make eco1-signoff-early`, `make eco2-signoff-early`), 43 steps in all. The landing of commit `5e62ade`, whose CI had 40 steps and no early sign-off of the revision or the ECOs, passed in 87 minutes (5197 s); CI has not run at later commits in this work. Build output goes to `build/`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs four groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1 and the grade, ECO 1's bench on the released RTL, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, ECO 1's stage, and the block's early sign-off, gates, equivalence, scan shift, four-state check and self-tests; the grade's flow through detailed routing with its early sign-off, gates and equivalence; and, once ECO 1's stage has run, the mapping trials, the revision's flow through detailed routing with its floorplan and route gates, spare report and its self-test, equivalence and its self-test, then ECO 2's stage, route gate and equivalence, its bench, coverage and mutants, and its bench on the revision's RTL, then ECO 3's stage on ECO 2's layout with its route gate, equivalence, bench, coverage and mutants, and its bench on ECO 2's RTL. The grade's group goes on with ECO 3's stage on the grade's layout, its route gate, equivalence, bench, coverage and mutants. Every level that CI builds has its early sign-off (`signoff run --early`) as a step that fails CI when it fails: the block and the grade on their placed layouts, the revision on its placed layout, and the four ECO levels on their ECO layouts (`make eco1-signoff-early`, `make eco2-signoff-early`, `make eco3-signoff-early`, `make grade3-signoff-early`), 54 steps in all. The landing of commit `5e62ade`, whose CI had 40 steps and no early sign-off of the revision or the ECOs, passed in 87 minutes (5197 s); CI has not run at later commits in this work. Build output goes to `build/`.
 
 ## Tools
 
