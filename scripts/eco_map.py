@@ -215,7 +215,8 @@ def reset_source(netlist, change, spec, locations):
     size = spec.get("loads_per_buffer", 12)
     for kind, function, master in (("direct", "buf", "BUFx2_ASAP7_75t_R"), ("inverted", "inv", "INVx1_ASAP7_75t_R")):
         for index, group in enumerate(chunks(points[kind], locations, size) if points[kind] else []):
-            net = f"eco_{change}_{function}{index}"
+            # a net takes its gate's name and a suffix, since a new cell takes the gate's name
+            net = f"eco_{change}_{function}{index}_out"
             gates.append([f"eco_{change}_{function}{index}", function, master, {"A": ["pin", *source_pin], "Y": ["new", net]}, "Y"])
             edits.extend([name, pin, ["new", net]] for name, pin in group)
 
@@ -244,12 +245,12 @@ def reset_source(netlist, change, spec, locations):
     # between its sources and them.
     enable_from = register(netlist, spec["enable_from"])
     enable_pins = lift([(gate, "ENA") for gate in clock_gates], {})
-    enable_net = f"eco_{change}_enable"
+    enable_net = f"eco_{change}_enable_out"
     for index, group in enumerate(chunks(enable_pins, locations, spec.get("loads_per_enable", 4))):
-        branch = f"{enable_net}{index}"
-        gates.append([branch, "buf", "BUFx2_ASAP7_75t_R", {"A": ["new", enable_net], "Y": ["new", branch]}, "Y"])
-        edits.extend([name, pin, ["new", branch]] for name, pin in group)
-    gates.append([enable_net, "nand", "NAND2x1_ASAP7_75t_R",
+        branch = f"eco_{change}_enable{index}"
+        gates.append([branch, "buf", "BUFx2_ASAP7_75t_R", {"A": ["new", enable_net], "Y": ["new", branch + "_out"]}, "Y"])
+        edits.extend([name, pin, ["new", branch + "_out"]] for name, pin in group)
+    gates.append([f"eco_{change}_enable", "nand", "NAND2x1_ASAP7_75t_R",
                   {"A": ["pin", enable_from, "QN"], "B": ["pin", *source_pin], "Y": ["new", enable_net]}, "Y"])
 
     # other registers on those clock gates move to the nearest gate of the same enable that clocks none of the group
