@@ -394,7 +394,7 @@ def splice(arguments):
                 return anchor["nets"]["/".join(reference[1:])] if reference[0] == "pin" else reference[1]
             report.append(f"{change}: {anchor['registers']} registers, clock gates {' '.join(anchor['clock_gates'])}")
             for name, function, master, pins, output in anchor["gates"]:
-                wires.extend(reference[1] for reference in pins.values() if reference[0] == "new")
+                wires.extend(reference[1] for reference in pins.values() if reference[0] == "new" and reference[1] not in wires)
                 connections = ", ".join(f".{pin}({verilog_name(net_of(reference))})" for pin, reference in pins.items())
                 instances.append(f"  {master} {name} ({connections});")
                 gate_edits.append([name, function, master, pins, output])
