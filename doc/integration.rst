@@ -341,7 +341,8 @@ Drops at the levels of a hierarchy add, so the limit of 3% per rail is shared
 between the chip and the block. The chip's grid and package, down to the bumps
 of this row, must keep their own drop at SS within the chip's share below for
 the level that the chip takes. The block's drops were measured from those
-sources in the whole sign-off run of commit ``9bd49b8``. The shares in
+sources in the whole sign-off run of commit ``9bd49b8``, and those of the two
+ECO 3 levels in their own sign-off runs of release 1.6. The shares in
 millivolts are of the 0.63 V supply, rounded down.
 
 =================== ================== ================== ==================
@@ -352,6 +353,8 @@ Level               Block, VDD / VSS   Chip, VDD          Chip, VSS
 ``mps_1250``        2.17% / 2.01%      0.83% (5.2 mV)     0.99% (6.2 mV)
 ``mps_r2``          2.14% / 1.94%      0.86% (5.4 mV)     1.06% (6.6 mV)
 ``mps_r2_eco2``     2.14% / 1.94%      0.86% (5.4 mV)     1.06% (6.6 mV)
+``mps_r2_eco3``     2.14% / 1.94%      0.86% (5.4 mV)     1.06% (6.6 mV)
+``mps_1250_eco3``   2.17% / 2.01%      0.83% (5.2 mV)     0.99% (6.2 mV)
 =================== ================== ================== ==================
 
 A bump row that differs from the one above needs the block's drop analysed
@@ -554,9 +557,11 @@ receiver may hold strm_ready low across a core reset, and the block goes on with
 whether the kept beat is taken during the reset or after it. Nothing changes at the registers.
 ID[15:8] reads 0x03 on ``mps_r2_eco3``, as ECO 2 gives it, and 0x02 on ``mps_1250_eco3``, as the
 grade gives it, since the grade lacks ECO 2. The outline, ports, pins and scan chains are those of
-each level's base. ``make eco3-handoff`` and ``make eco3-handoff-check`` write and read back the
-views of ``mps_r2_eco3`` in ``build/mps_r2_eco3/handoff/``, and ``make grade3-handoff`` and
-``make grade3-handoff-check`` those of ``mps_1250_eco3`` in ``build/mps_1250_eco3/handoff/``.
+each level's base. On ``mps_r2_eco3`` eleven spares are reconnected and 26 nets rerouted, and no
+cell is added, removed, moved or resized. On ``mps_1250_eco3`` sixteen cells are added and 28 nets
+rerouted, and no cell moves. ``make eco3-handoff`` and ``make eco3-handoff-check`` write and read
+back the views of ``mps_r2_eco3`` in ``build/mps_r2_eco3/handoff/``, and ``make grade3-handoff``
+and ``make grade3-handoff-check`` those of ``mps_1250_eco3`` in ``build/mps_1250_eco3/handoff/``.
 
 Known limitations
 -----------------
@@ -566,7 +571,9 @@ None of the following fails a check:
 - Hold at FF has its thinnest margin on the scan paths between neighbouring
   flops of a chain (Hold at the fast corner by class). In the whole sign-off
   run of commit ``9bd49b8`` it is 8.7 ps on the revision and ECO 2, 9.5 ps on
-  the block and ECO 1 and 9.7 ps on the grade.
+  the block and ECO 1 and 9.7 ps on the grade. In release 1.6's runs it is
+  8.1 ps on ``mps_r2_eco3``, on the shift-mode path from hfi_rdata[7] to its
+  beat register, and 9.7 ps on ``mps_1250_eco3``.
 - The register files have a typical Liberty view only, so every figure that
   rests on their timing or power, the drop included, is an estimate.
 - In the speed grade, which of the two clock trunks the router detours over the first staging

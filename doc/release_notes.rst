@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 repairs two faults of a single core reset as ECO 3 and offers two levels to the chip:
+ECO 3 on ECO 2's routed database, made with spare cells in metal only (``mps_r2_eco3``, the delivered
+top), and ECO 3 on the speed grade's routed database, made with new cells (``mps_1250_eco3``). Its
+sources are those of commit ``9bd833a`` (tag ``v1.6``), and the run record Release 1.6 gives the
+runs. The released RTL, bench, constraints, macro models and the patches of ECO 1 and ECO 2 are
+unchanged, and the five earlier levels' routed layouts rebuilt in this work with the same DEF
+(``bf6479b17e6d1abe``, ``ca11fe165bafb8b1``, ``97e8aab412283fc6``, ``6580f9e451b2e5fd`` and
+``4d9ccac55c176097``).
+
+Faults in the earlier levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``mps``, ``mps_eco1``, ``mps_1250``, ``mps_r2`` and ``mps_r2_eco2`` keep their databases and carry
+both faults:
+
+- A page's last beat kept on offer across a core reset and taken after it frees a page buffer of the
+  emptied staging. The block then issues no read until another core or stream reset, and STATUS does
+  not show IDLE, or, where a later page is already staged, sends that page with another page's beats.
+- A core reset clears the stream sequence, so a page sent again after it carries a smaller sequence
+  than its earlier copy, and a receiver that orders copies by sequence keeps the older data.
+
+Changes
+~~~~~~~
+
+- ECO 3 (``eco3/``): the framer clears its release flag at the start of a core reset, so the kept
+  beat frees no buffer and is not counted in PAGES_SENT, and the stream sequence is cleared by the
+  stream reset only (Interface chapter, sections Stream, Resets and ECO 3). net_rst_n must make the
+  receiver forget its copies' sequences (integration notes, Resets).
+- The change is planned on each base level's layout netlist and applied by one ECO stage
+  (``flow/eco_spares.tcl``, ECO 2's stage generalized): 11 spares and 26 touched nets on the
+  revision, 16 new cells and 28 nets on the grade (``runs/eco3.rst``). ECO 2's stage rebuilt with it
+  gives ECO 2's released DEF.
+- The bench gains ``core_reset_last_beat`` and ``core_reset_sequence``, and its model counts
+  sequences from the last stream reset. ``make eco3-bench-unpatched`` sees both and five reset cases
+  fail on ECO 2's RTL. The page model restarts the sequence at a net reset, and its variant that keeps
+  the receiver's sequences fails.
+- CI runs the early sign-off on every level that it builds, the four ECO levels on their ECO layouts,
+  and ECO 3's stages, gates, equivalence and benches (54 steps).
+- The final stage dates its outputs after their inputs' stamp, so make no longer runs it again for
+  each target that needs final views.
+- ``make signoff`` runs seven levels in four lanes.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.5 remain. ECO 3 leaves one repeater of the old reset tree on each level without a
+load (``rebuffer8162`` on the revision, ``load_slew8710`` on the grade), since moving the new source
+back along the old path broke the slew limit. ID[15:8] reads as on each level's base, so software
+cannot tell an ECO 3 level from it.
+
 Release 1.5
 -----------
 

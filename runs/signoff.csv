@@ -27,6 +27,20 @@ mps_1250,setup_slack_ns,0.026881
 mps_1250,synth_cells,48466
 mps_1250,timed_endpoints,65260
 mps_1250,wire_length_um,557903
+mps_1250_eco3,bench_net_cycles_per_page,65
+mps_1250_eco3,cell_area_um2,9932.26
+mps_1250_eco3,core_area_um2,20742.9
+mps_1250_eco3,die_area_um2,21530.1
+mps_1250_eco3,excepted_endpoints,358
+mps_1250_eco3,exceptions,8
+mps_1250_eco3,hold_slack_ns,0.009706
+mps_1250_eco3,max_delays_ns,0.8
+mps_1250_eco3,period_ns,0.8
+mps_1250_eco3,power_mw,177.348
+mps_1250_eco3,setup_slack_ns,0.026881
+mps_1250_eco3,synth_cells,48580
+mps_1250_eco3,timed_endpoints,65260
+mps_1250_eco3,wire_length_um,557932
 mps_eco1,bench_net_cycles_per_page,65
 mps_eco1,cell_area_um2,9869.99
 mps_eco1,core_area_um2,20742.9
@@ -69,3 +83,17 @@ mps_r2_eco2,setup_slack_ns,0.020706
 mps_r2_eco2,synth_cells,48561
 mps_r2_eco2,timed_endpoints,65078
 mps_r2_eco2,wire_length_um,517442
+mps_r2_eco3,bench_net_cycles_per_page,65
+mps_r2_eco3,cell_area_um2,9966.67
+mps_r2_eco3,core_area_um2,20742.9
+mps_r2_eco3,die_area_um2,21530.1
+mps_r2_eco3,excepted_endpoints,358
+mps_r2_eco3,exceptions,8
+mps_r2_eco3,hold_slack_ns,0.008085
+mps_r2_eco3,max_delays_ns,0.85
+mps_r2_eco3,period_ns,0.851
+mps_r2_eco3,power_mw,169.129
+mps_r2_eco3,setup_slack_ns,0.020706
+mps_r2_eco3,synth_cells,48461
+mps_r2_eco3,timed_endpoints,65078
+mps_r2_eco3,wire_length_um,517705

@@ -1,41 +1,40 @@
 # Jordanite-MPS
 
-Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hypervisor-offload DPU. It sweeps a guest's dirty bitmap in host memory with AtomicSwaps, reads each dirty page over a 512-bit AXI5 port and streams it behind a one-beat header to the NIC's RDMA transport, as one flat ASAP7 block with 19 register-file macros. Release 1.5 (sources of commit `edef067`, tag `v1.5`) is signed off at five levels: the block at a 1.175 GHz core clock (`mps`), ECO 1 on its layout (`mps_eco1`), the speed grade 1250 at 1.25 GHz (`mps_1250`), layout revision 2 with 48 clusters of spare cells (`mps_r2`), and ECO 2, made on the revision in metal only (`mps_r2_eco2`).
+Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hypervisor-offload DPU. It sweeps a guest's dirty bitmap in host memory with AtomicSwaps, reads each dirty page over a 512-bit AXI5 port and streams it behind a one-beat header to the NIC's RDMA transport, as one flat ASAP7 block with 19 register-file macros. Release 1.6 (sources of commit `9bd833a`, tag `v1.6`) offers two levels to the chip, both signed off: the delivered top `mps_r2_eco3`, which is ECO 3 made in metal only with spare cells on ECO 2's layout (layout revision 2), at a 1.175 GHz core clock, and the speed grade `mps_1250_eco3`, ECO 3 made with new cells on the grade's layout, at 1.25 GHz. ECO 3 repairs two faults of a single core reset. The earlier levels (`mps`, `mps_eco1`, `mps_1250`, `mps_r2`, `mps_r2_eco2`) keep their databases and carry both faults: a page's last beat kept on offer across a core reset and taken after it stops the block until another reset, or sends a later page with another page's data, and a page sent again after a core reset carries a smaller stream sequence than its earlier copy, so a receiver that orders copies by sequence keeps the older data.
 
-![Routed layout of mps](runs/mps_routed.png)
+![Routed layout of layout revision 2, the delivered top's base, which ECO 2 and ECO 3 change in metal only](runs/mps_r2_routed.png)
 
-Each release's sources, layouts and hashes are in the release notes (`doc/release_notes.rst`) and its run record in `runs/`. Release 1.5 adds the revision and ECO 2 and keeps the RTL, constraints, macro models, ECO 1's RTL patch and the three released layouts (`runs/release-1.5.rst`). The spares are recorded in `runs/spares.rst`, ECO 2 in `runs/eco2.rst`. The picture above is of the block's layout; the revision's is `runs/mps_r2_routed.png`, the grade's is in `runs/grade-1250.rst`.
+Each release's sources, layouts and hashes are in the release notes (`doc/release_notes.rst`) and its run record in `runs/`. ECO 3 is recorded in `runs/eco3.rst` and the release's runs in `runs/release-1.6.rst`. The earlier levels' figures are those of the release 1.5 run (`runs/release-1.5.rst`, `runs/signoff.csv`), and their layouts rebuilt unchanged in this work. ECO 3 builds on ECO 2's layout, so every earlier level's scripts and patches stay in the build. The block's own layout is `runs/mps_routed.png`, the grade's is in `runs/grade-1250.rst`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit `9bd49b8` in a clean checkout (`make signoff SIGNOFF_BARS=--release`, whose runs compare their figures with `runs/signoff.csv`) and from the project's checks in that run (`make eco1-checks`, `make mps_1250-checks`, `make mps_r2-checks`, `make eco2-checks`); ECO 1's checks, the revision's four-state check and ECO 2's hand-off check, which failed or changed there, were run again at `202bb02` and `edef067`, whose other changes are make rules and text (`runs/release-1.5.rst`). The block's own figures are in `runs/signoff.csv` and its release record (`runs/release-1.1.rst`). Where a limit differs for the grade, its own follows.
+Figures come from the whole sign-off run of each offered level at commit `ca4bdb3` (`signoff run signoff/LEVEL.toml --record`, which wrote their rows of `runs/signoff.csv`) and from the project's checks on the same build (`make eco3-checks`, `make grade3-checks`, `runs/release-1.6.rst`). Where a limit differs for the grade, its own follows.
 
-| Target | Limit (grade) | ECO 1 (`mps_eco1`) | Speed grade (`mps_1250`) | Revision 2 (`mps_r2`) | ECO 2 (`mps_r2_eco2`) | Source |
-|---|---|---|---|---|---|---|
-| core_clk setup, SS, functional | 851 ps (800 ps) | +21.2 ps slack | +26.9 ps slack | +20.7 ps slack | +20.7 ps slack | sign-off slack |
-| cfg_clk, iommu_clk, net_clk setup, SS | 1702 (1600), 1250, 1000 ps | met | met | met | met | sign-off slack |
-| hold, functional and shift, SS / TT / FF | 0 ps | +28.7 / +19.2 / +9.5 ps | +25.9 / +16.7 / +9.7 ps | +26.5 / +15.4 / +8.7 ps | +26.5 / +15.3 / +8.7 ps | sign-off slack |
-| uncertainties and port budgets | as specified | pass | pass | pass | pass | sign-off sdc |
-| port registers near mean arrival | 5% of period | pass | pass | pass | pass | sign-off clocks |
-| port registers' mean arrival against release 1.2, SS and FF | within 10 ps | reference | within 7.4 ps (``strm_`` +6.0 / +7.4) | within 5.8 ps (``hfi_`` +5.8 / +5.1) | as the revision | clock report |
-| clock insertion, SS | at most 380 ps | 361.4 ps (core_clk) | 362.7 ps (core_clk), 355.7 (cfg_clk) | 361.0 ps (core_clk), 355.5 (cfg_clk) | as the revision | clock report |
-| skew within a domain, SS | at most 60 ps | 51.6 ps (core_clk), 45.0 (net_clk) | 46.9 ps (core_clk), 47.4 (net_clk) | 50.9 ps (core_clk), 54.8 (net_clk) | as the revision | clock report |
-| scheduled groups, SS | within 15 ps of -70 ps | pins -76.9 to -63.3 and -72.4 to -65.3 | pins -76.6 to -62.1 and -78.6 to -70.3 | pins -73.2 to -64.6 and -73.2 to -56.6 | as the revision | clock report |
-| SLVT cells | at most 32% | 8.8% | 8.8% | 8.1% | 8.1% | cell report |
-| hold buffers | under 7% of cell area | 2.58% | 2.37% | 2.73% | 2.73% | cell report |
-| leakage, SS | none | 3.324 mW | 3.376 mW | 3.322 mW | 3.322 mW | cell report |
-| static IR drop, SS | at most 3% per rail (macros 1.5 mW; 1.6 mW) | 2.02% VDD, 2.07% VSS | 2.17% VDD, 2.01% VSS | 2.14% VDD, 1.94% VSS | 2.14% VDD, 1.94% VSS | sign-off ir |
-| slew, capacitance, fanout | Liberty and SDC | pass | pass | pass | pass | sign-off electrical |
-| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off routing, drc, lvs |
-| throughput | at most 65 net_clk cycles a page | 65 | 65 | 65 | 65 | sign-off bench, `+test=workload` |
-| bench, coverage, mutants, gate-level runs | all pass | pass | pass | pass | pass | sign-off bench, coverage, mutants, gatesim |
-| cells | planned 48,415 synthesized, at most 97,000 | 48,335 synthesized, 60,618 placed | 48,466 synthesized, 60,585 placed | 48,335 synthesized, 61,244 placed, 704 of them spares | 61,244 placed, 4 spares taken | sign-off size (`synth_cells`), cell report |
-| ECO 1: cells added, removed, moved; nets rerouted | at most 417, 107, 0; 1,100 | 379, 27, 0; 914 |  |  |  | sign-off frozen and goals |
-| ECO 2: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 11 | | | | 0, 0, 0, 0; 11 | sign-off frozen and goals |
-| spares: farthest row point, area | within 20 um | | | 19.41 um, 87.0 um2 (0.87%) | 19.41 um, 700 left | spare report |
-| outline, ports, pins | `die_area_um2` at most 21,531 um2; same as release 1.2 | 21,530 um2 | 21,530 um2, ports, pins and pin order unchanged | 21,530 um2, ports, pins and pin order unchanged | unchanged, base layers and clock tree too | sign-off goals and frozen |
-| utilization at the floorplan | 62% (at most 66%) | 62.0% | 62.0% | 62.4% | 62.4% | floorplan gate |
-| power, workload, SS | none | 168.1 mW | 177.3 mW (149.9 mW in the macros) | 169.1 mW | 169.1 mW | sign-off power |
+| Target | Limit (grade) | Delivered top (`mps_r2_eco3`) | Speed grade (`mps_1250_eco3`) | Source |
+|---|---|---|---|---|
+| core_clk setup, SS, functional | 851 ps (800 ps) | +20.7 ps slack | +26.9 ps slack | sign-off slack |
+| cfg_clk, iommu_clk, net_clk setup, SS | 1702 (1600), 1250, 1000 ps | met | met | sign-off slack |
+| hold, functional and shift, SS / TT / FF | 0 ps | +26.5 / +15.3 / +8.1 ps | +25.9 / +16.7 / +9.7 ps | sign-off slack |
+| uncertainties and port budgets | as specified | pass | pass | sign-off sdc |
+| port registers near mean arrival | 5% of period | pass | pass | sign-off clocks |
+| port registers' mean arrival against release 1.2, SS and FF | within 10 ps | within 5.8 ps (``hfi_`` +5.8 / +5.2) | within 7.4 ps (``strm_`` +6.0 / +7.4) | clock report |
+| clock insertion, SS | at most 380 ps | 361.0 ps (core_clk), 355.5 (cfg_clk) | 362.7 ps (core_clk), 355.7 (cfg_clk) | clock report |
+| skew within a domain, SS | at most 60 ps | 50.8 ps (core_clk), 54.8 (net_clk) | 46.9 ps (core_clk), 47.4 (net_clk) | clock report |
+| scheduled groups, SS | within 15 ps of -70 ps | pins -73.2 to -64.6 and -73.2 to -56.6 | pins -76.6 to -62.1 and -78.6 to -70.3 | clock report |
+| SLVT cells | at most 32% | 8.1% | 8.8% | cell report |
+| hold buffers | under 7% of cell area | 2.73% | 2.37% | cell report |
+| leakage, SS | none | 3.322 mW | 3.376 mW | cell report |
+| static IR drop, SS | at most 3% per rail (macros 1.5 mW; 1.6 mW) | 2.14% VDD, 1.94% VSS | 2.17% VDD, 2.01% VSS | sign-off ir |
+| slew, capacitance, fanout | Liberty and SDC | pass | pass | sign-off electrical |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | sign-off routing, drc, lvs |
+| throughput | at most 65 net_clk cycles a page | 65 | 65 | sign-off bench, `+test=workload` |
+| bench, coverage, mutants, gate-level runs | all pass | pass (30 of 30 mutants caught) | pass (30 of 30) | sign-off bench, coverage, mutants, gatesim |
+| cells | planned 48,415 synthesized, at most 97,000 | 48,461 synthesized, 61,244 placed, 689 spares left | 48,580 synthesized, 60,601 placed | sign-off size (`synth_cells`), cell report |
+| ECO 3: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; at most 26 (at most 16, 0, 0; at most 28) | 0, 0, 0, 0; 26 | 16, 0, 0, 0; 28 | sign-off frozen and goals |
+| spares: farthest row point | within 20 um | 19.41 um, 15 taken (4 by ECO 2, 11 by ECO 3) | | spare report |
+| outline, ports, pins | `die_area_um2` at most 21,531 um2; same as release 1.2 | 21,530 um2; ports, pins, pin order, base layers and clock tree unchanged | 21,530 um2; ports, pins, pin order, placement and clock tree unchanged | sign-off goals and frozen |
+| utilization at the floorplan | 62% (at most 66%) | 62.4% | 62.0% | floorplan gate |
+| power, workload, SS | none | 169.1 mW | 177.3 mW (149.9 mW in the macros) | sign-off power |
 
 ## Status
 
@@ -49,12 +48,16 @@ Layout revision 2 is closed: the spare plan in the specification (section Spare 
 
 ECO 2 is closed: the Interface chapter's ECO 2 section, the RTL and bench patches in `eco2/`, six cases that each fail on the revision's RTL and two unchanged rows that pass on both, the metal-only stage on the revision's routed database with its frozen table (no cell added, removed, moved or resized, 11 nets rerouted), its equivalence and its refusal against the revision, and its hand-off views (`runs/eco2.rst`, design review SP-2 and SP-3).
 
+ECO 3 is closed on both offered levels: the two faults' rules in the Interface chapter (Stream, Resets and ECO 3) and the integration notes (Resets, ECO 3), the RTL and bench patches in `eco3/`, the two new cases and five reset cases that each fail on ECO 2's RTL, the page model with the receiver reset at a net reset and its variant that must fail, the metal-only stage on ECO 2's layout (no cell added, removed, moved or resized, 26 nets rerouted) and the new-cell stage on the grade's (16 cells added, none moved or removed, 28 nets), each layout's equivalence with ECO 3's synthesis and its refusal against the level below, the spliced netlist's equivalence, the project's checks and hand-off views of both, and SIGNOFF PASS for `mps_r2_eco3` and `mps_1250_eco3`, 29 passed each (`runs/eco3.rst`, `runs/release-1.6.rst`, design review E3-1 to E3-5).
+
 Nothing is listed in `signoff/pending`.
+
+Not run in this work: the whole `make signoff` of all seven levels from a clean checkout (about five hours in four lanes). The two new levels were signed off from this work's build, and the five earlier levels, signed off in release 1.5, rebuilt with their released DEF hashes.
 
 Known weaknesses, which fail no check:
 
 - In the grade, which of the two clock trunks the router detours over the first staging slices is not under the flow's control. The layout is reproducible, and its port branches hold each interface within 10 ps of release 1.2 whichever trunk detours, but a change ahead of routing can move the arrivals by up to 14 ps. In release 1.4 the route stage could hold the trunks on their lone routes, and did so in three builds with every interface within 10 ps, but core_clk's skew then read 64.4, 63.5 and 68.1 ps against its 60 ps limit (57.8 ps in a fourth build, with setup at +1.8 ps), since the tree is planned for slower trunks, so the grade does not use it (`runs/grade-1250-trunks.rst`).
-- Hold at FF has the thinnest margin, 9.5 ps on scan SI paths between neighbouring flops (9.7 ps in the grade, 8.7 ps in the revision and ECO 2). Register-file inputs keep at least 25.5 ps (`runs/hold-fast-corner.rst`).
+- Hold at FF has the thinnest margin: 8.1 ps on the delivered top, on the shift-mode path from `hfi_rdata[7]` to its beat register, and 9.7 ps on the grade's scan SI paths (9.5 ps on the block, 8.7 ps on the revision and ECO 2). Register-file inputs keep at least 25.5 ps (`runs/hold-fast-corner.rst`).
 - The register files have a typical Liberty view only, so every figure that rests on their timing or power, the IR drop included, is an estimate.
 - The hand-off views' clock-to-output arcs carry no derating, while their input checks do, so the chip derates the block's delay arcs itself (integration notes). The views leave out the ports' driving cell, so the inputs read 1 to 28 ps better than at sign-off.
 - The walk rate is checked exactly only on the last half of a window, which the pins show (`runs/mutants.rst`).
@@ -65,6 +68,10 @@ Known weaknesses, which fail no check:
 - The revision's west clusters reach their farthest row points at 19.25 to 19.41 um, 0.6 um inside the 20 um reach.
 - The revision's worst setup path, `strm_ready` into the framer's eastern stream registers, keeps 9.0 ps at SS; net_clk's tree there is about 55 ps ahead of its mean, against which the port budget counts.
 - ECO 2's same-cycle register-reset case runs only the exact cycle at which the reset meets the write, not the cycles either side.
+- ECO 3 leaves one repeater of the old core-reset tree on each level without a load (`rebuffer8162` on the delivered top, `load_slew8710` on the grade). Feeding it from the new source would have run that source back along the old path and broken the slew limit, and a metal-only change cannot remove it.
+- The bench's kept-last-beat case takes the beat with staging empty, the outcome that stops the block on the earlier levels. The other outcome on those levels, a staged page sent with another page's beats, was shown only in a unit simulation of the framer, staging and read engine (design review E3-3).
+- ID[15:8] reads on each ECO 3 level as on its base (0x03 on the delivered top, 0x02 on the grade), so software cannot tell the repaired levels from the faulty ones by the registers; the chip knows which level it takes.
+- The sequence is safe across a stream reset only if net_rst_n also makes the receiver forget its copies' sequences, which the integration notes require and the block cannot check.
 
 ## Build and test
 
@@ -118,9 +125,10 @@ Sign-off is the machine's `signoff` command, which this project needs and config
 | `constraints/` | timing constraints by mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
 | `scripts/` | the project's own checks and CI steps |
-| `signoff/` | sign-off configurations of the five levels, limits and open items |
+| `signoff/` | sign-off configurations of the seven levels, limits and open items |
 | `eco/` | the RTL and bench patches of ECO 1 |
 | `eco2/` | the RTL and bench patches of ECO 2 and its changes at the registers' data inputs |
+| `eco3/` | the RTL and bench patches of ECO 3 and its change list |
 | `mps_1250/` | the speed grade's functional constraints and flow settings |
 | `mps_r2/` | layout revision 2's flow settings and its second mapping trial |
 | `doc/` | specification with its skew schedule, interface, integration notes, design review, protocol models and release notes |
