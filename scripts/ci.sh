@@ -12,6 +12,9 @@ function_steps=(
   "eco1-function:make eco1-signoff-function"
   "mps_1250-function:make mps_1250-signoff-function GRADE_INPUTS="
   "eco1-bench-unpatched:make eco1-bench-unpatched"
+  "eco3-function:make eco3-signoff-function"
+  "grade3-function:make grade3-signoff-function"
+  "eco3-bench-unpatched:make eco3-bench-unpatched"
   "equivalence-selftest:make equivalence-selftest"
   "report-selftest:make report-selftest"
   "floorplan-selftest:make check-floorplan-selftest"
@@ -55,8 +58,6 @@ revision_steps=(
   "eco3-early:make eco3-signoff-early"
   "eco3-route:make eco3-route"
   "eco3-equivalence:make eco3-equivalence"
-  "eco3-function:make eco3-signoff-function"
-  "eco3-bench-unpatched:make eco3-bench-unpatched"
 )
 grade_steps=(
   "mps_1250-flow:make mps_1250-flow GRADE_INPUTS="
@@ -68,7 +69,6 @@ grade_steps=(
   "grade3-early:make grade3-signoff-early GRADE_INPUTS="
   "grade3-route:make grade3-route GRADE_INPUTS="
   "grade3-equivalence:make grade3-equivalence GRADE_INPUTS="
-  "grade3-function:make grade3-signoff-function GRADE_INPUTS="
 )
 
 mkdir -p build/ci
