@@ -370,8 +370,8 @@ a script of its own that reads the database of the ECO stage, applies its edits
 (sizing, buffering, spare cells or rewiring, for a functional change the
 synthesized fan-in cones of the changed registers), and repairs, legalizes,
 routes the changed nets and extracts as the ECO stage does. Any RTL or bench
-change stands as a patch in ``eco/``, which ``make`` applies to a copy of the
-sources, so that the bench, the equivalence check and synthesis read the
+change stands as a patch in the ECO's own folder (``eco/``, ``eco2/``,
+``eco3/``), which ``make`` applies to a copy of the sources, so that the bench, the equivalence check and synthesis read the
 changed design while the released files stay untouched.
 
 Each ECO has a sign-off configuration of its own in ``signoff/``. It includes
