@@ -84,7 +84,7 @@ eco1-equivalence-unpatched: eco1
 	@BUILD=$(ECO1) SYNTH_NETLIST=$(BASE)/synth/mps.v tools/equivalence_unpatched.sh build/dv/equivalence-eco1-unpatched
 
 .PHONY: eco1-signoff-early
-eco1-signoff-early: eco1
+eco1-signoff-early: eco1 $(ECO1)/design.json
 	$(ECO1_MAKE) EARLY_DEF=$(ECO1)/eco/mps.def SIGNOFF_CONFIG=signoff/mps_eco1.toml SIGNOFF_TAG=-mps_eco1 signoff-early
 
 eco1-signoff-function: $(ECO1)/design.json

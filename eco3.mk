@@ -155,10 +155,10 @@ grade3-checks: grade3-final $(GRADE_PORT_REFERENCE)
 	exit $$status
 
 .PHONY: eco3-signoff-early grade3-signoff-early
-eco3-signoff-early: eco3
+eco3-signoff-early: eco3 $(ECO3)/design.json
 	$(ECO3_MAKE) EARLY_DEF=$(ECO3)/eco/mps.def signoff-early
 
-grade3-signoff-early: grade3
+grade3-signoff-early: grade3 $(GRADE3)/design.json
 	$(GRADE3_MAKE) EARLY_DEF=$(GRADE3)/eco/mps.def signoff-early
 
 eco3-handoff: eco3-final

@@ -176,7 +176,7 @@ eco2-checks: eco2-final $(GRADE_PORT_REFERENCE)
 	exit $$status
 
 .PHONY: eco2-signoff-early
-eco2-signoff-early: eco2
+eco2-signoff-early: eco2 $(ECO2)/design.json
 	$(ECO2_MAKE) EARLY_DEF=$(ECO2)/eco/mps.def signoff-early
 
 eco2-handoff: eco2-final
