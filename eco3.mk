@@ -42,13 +42,12 @@ $(eval $(call eco3_copy,$(GRADE3),$(GRADE),mps_1250/constraints/mps_func.sdc))
 $(eval $(call mapping_trial,$(ECO3),eco3/changes.json,$(ECO2)/final/mps.v,$(ECO2)/final/mps.v,$(ECO2)/eco/mps.def))
 $(eval $(call mapping_trial,$(GRADE3),eco3/changes.json,$(GRADE)/final/mps.v,$(GRADE)/final/mps.v,$(GRADE)/eco/mps.def))
 
-# the base levels' layout netlists come from their own final stages
+# The base levels' layout netlists and the grade's routed database come from their own final stages, through
+# eco2-final and mps_1250-final, which make runs once a call, so that one make alone builds each folder: the
+# grade's database had no rule here, and a second make in a base level's folder would race the first.
 ifeq ($(filter $(BUILD),$(ECO2) $(GRADE)),)
-$(ECO2)/final/mps.v: eco2
-	$(ECO2_MAKE) $@
-
-$(GRADE)/final/mps.v: $(GRADE_INPUTS) FORCE
-	$(GRADE_MAKE) $@
+$(ECO2)/final/mps.v: eco2-final ;
+$(GRADE)/final/mps.v $(GRADE)/eco/mps.odb $(GRADE)/eco/mps.def: mps_1250-final ;
 endif
 
 # the ECO stages: spares reconnected on ECO 2's layout; new cells on the grade's, legalized with the rest locked
