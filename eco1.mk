@@ -72,7 +72,7 @@ eco1-equivalence: eco1
 eco1-checks: eco1-final
 	@status=0; \
 	$(ECO1_MAKE) SCHEDULE_TABLE=$(ECO1)/skew_schedule.rst cell-report clock-report || status=1; \
-	$(MAKE) --no-print-directory eco1-route eco1-equivalence eco1-equivalence-unpatched || status=1; \
+	for check in eco1-route eco1-equivalence eco1-equivalence-unpatched; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	SCAN_REPORT=$(ECO1)/eco/chains.rpt $(ECO1_MAKE) scan-shift || status=1; \
 	BUILD=$(ECO1) DESIGN=$(ECO1)/design.json tools/gate_simulation.sh xcheck $(ECO1)/final/mps.v build/dv/xcheck-eco1 || status=1; \
 	CHECK_DEF=$(ECO1)/eco/unfilled.def CHECK_STAGE=eco $(OPENROAD) scripts/check_floorplan.tcl > $(ECO1)/eco/floorplan.log || status=1; \

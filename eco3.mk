@@ -133,7 +133,7 @@ endef
 eco3-checks: eco3-final $(GRADE_PORT_REFERENCE)
 	@status=0; \
 	$(ECO3_MAKE) PORT_REFERENCE="$(GRADE_PORT_REFERENCE)" cell-report clock-report || status=1; \
-	$(MAKE) --no-print-directory eco3-route eco3-equivalence eco3-equivalence-unpatched || status=1; \
+	for check in eco3-route eco3-equivalence eco3-equivalence-unpatched; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	SCAN_REPORT=$(R2)/scan/scan.log $(ECO3_MAKE) scan-shift || status=1; \
 	BUILD=$(ECO3) DESIGN=$(ECO3)/design.json tools/gate_simulation.sh xcheck $(ECO3)/final/mps.v build/dv/xcheck-eco3 || status=1; \
 	$(call unfilled,$(ECO3)/eco/mps.def,$(ECO3)/eco/unfilled.def) || status=1; \
@@ -145,7 +145,7 @@ eco3-checks: eco3-final $(GRADE_PORT_REFERENCE)
 grade3-checks: grade3-final $(GRADE_PORT_REFERENCE)
 	@status=0; \
 	$(GRADE3_MAKE) PORT_REFERENCE="$(GRADE_PORT_REFERENCE)" cell-report clock-report || status=1; \
-	$(MAKE) --no-print-directory grade3-route grade3-equivalence grade3-equivalence-unpatched || status=1; \
+	for check in grade3-route grade3-equivalence grade3-equivalence-unpatched; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	SCAN_REPORT=$(GRADE)/scan/scan.log $(GRADE3_MAKE) scan-shift || status=1; \
 	BUILD=$(GRADE3) DESIGN=$(GRADE3)/design.json tools/gate_simulation.sh xcheck $(GRADE3)/final/mps.v build/dv/xcheck-grade3 || status=1; \
 	$(call unfilled,$(GRADE3)/eco/mps.def,$(GRADE3)/eco/unfilled.def) || status=1; \

@@ -169,7 +169,7 @@ eco2-equivalence-unpatched: eco2
 eco2-checks: eco2-final $(GRADE_PORT_REFERENCE)
 	@status=0; \
 	$(ECO2_MAKE) PORT_REFERENCE="$(GRADE_PORT_REFERENCE)" cell-report clock-report || status=1; \
-	$(MAKE) --no-print-directory eco2-route eco2-equivalence eco2-equivalence-unpatched || status=1; \
+	for check in eco2-route eco2-equivalence eco2-equivalence-unpatched; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	SCAN_REPORT=$(R2)/scan/scan.log $(ECO2_MAKE) scan-shift || status=1; \
 	BUILD=$(ECO2) DESIGN=$(ECO2)/design.json tools/gate_simulation.sh xcheck $(ECO2)/final/mps.v build/dv/xcheck-eco2 || status=1; \
 	$(ECO2_MAKE) spare-report || status=1; \
