@@ -13,6 +13,21 @@ unchanged, and the five earlier levels' routed layouts rebuilt in this work with
 (``bf6479b17e6d1abe``, ``ca11fe165bafb8b1``, ``97e8aab412283fc6``, ``6580f9e451b2e5fd`` and
 ``4d9ccac55c176097``).
 
+Sign-off
+~~~~~~~~
+
+Release 1.6 is not signed off in the requirements' sense, one run of ``make signoff`` in which every
+level gives SIGNOFF PASS and the project's checks pass. ``make -j3 signoff SIGNOFF_BARS=--release``
+in a clean checkout of ``4205476`` rebuilt all seven levels with their released DEF and gave SIGNOFF
+PASS with the release bars at each: ``mps`` 29 passed, and ``mps_eco1``, ``mps_1250``, ``mps_r2``,
+``mps_r2_eco2``, ``mps_r2_eco3`` and ``mps_1250_eco3`` 30 passed each. One project check failed,
+the grade's ECO 3 refusal against the grade (``grade3-equivalence-unpatched``), on a race in the make
+rules, which ran it beside the equivalence check in one folder. Commit ``d244115`` runs the ECO
+levels' checks one after another, and ``make grade3-checks`` then passed in a clean checkout of it
+on the run's build. The whole run was not made again. Commit ``4205476`` also gives the grade's routed
+database a rule outside the grade's folder, without which ``make signoff`` stopped at once in a
+clean checkout. Both commits change only make rules, after the tag.
+
 Faults in the earlier levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -44,3 +44,10 @@ mps_r2_eco3,eco3,96,61244,15370,74.1,8.8,0,10.2,0,0
 mps_1250_eco3,eco3,96,60601,15330,73.9,21.5,0,10.4,0,0
 release-1.6-signoff-mps_r2_eco3,eco3,96,61244,15370,74.1,20.7,0,8.1,0,0
 release-1.6-signoff-mps_1250_eco3,eco3,96,60601,15330,73.9,26.9,0,9.7,0,0
+release-1.6-clean-mps,eco,96,60266,15216,73.4,21.2,0,9.5,0,0
+release-1.6-clean-mps_eco1,eco1,96,60618,15273,73.6,21.2,0,9.5,0,0
+release-1.6-clean-mps_1250,eco,96,60585,15329,73.9,26.9,0,9.7,0,0
+release-1.6-clean-mps_r2,eco,96,61244,15370,74.1,20.7,0,8.7,0,0
+release-1.6-clean-mps_r2_eco2,eco2,96,61244,15370,74.1,20.7,0,8.7,0,0
+release-1.6-clean-mps_r2_eco3,eco3,96,61244,15370,74.1,20.7,0,8.1,0,0
+release-1.6-clean-mps_1250_eco3,eco3,96,60601,15330,73.9,26.9,0,9.7,0,0

@@ -1,14 +1,14 @@
 # Jordanite-MPS
 
-Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hypervisor-offload DPU. It sweeps a guest's dirty bitmap in host memory with AtomicSwaps, reads each dirty page over a 512-bit AXI5 port and streams it behind a one-beat header to the NIC's RDMA transport, as one flat ASAP7 block with 19 register-file macros. Release 1.6 (sources of commit `9bd833a`, tag `v1.6`) offers two levels to the chip, both signed off: the delivered top `mps_r2_eco3`, which is ECO 3 made in metal only with spare cells on ECO 2's layout (layout revision 2), at a 1.175 GHz core clock, and the speed grade `mps_1250_eco3`, ECO 3 made with new cells on the grade's layout, at 1.25 GHz. ECO 3 repairs two faults of a single core reset. The earlier levels (`mps`, `mps_eco1`, `mps_1250`, `mps_r2`, `mps_r2_eco2`) keep their databases and carry both faults: a page's last beat kept on offer across a core reset and taken after it stops the block until another reset, or sends a later page with another page's data, and a page sent again after a core reset carries a smaller stream sequence than its earlier copy, so a receiver that orders copies by sequence keeps the older data.
+Jordanite-MPS (`mps`) is the migration pre-copy dirty-page sender of a hypervisor-offload DPU. It sweeps a guest's dirty bitmap in host memory with AtomicSwaps, reads each dirty page over a 512-bit AXI5 port and streams it behind a one-beat header to the NIC's RDMA transport, as one flat ASAP7 block with 19 register-file macros. Release 1.6 (sources of commit `9bd833a`, tag `v1.6`) offers two levels to the chip: the delivered top `mps_r2_eco3`, which is ECO 3 made in metal only with spare cells on ECO 2's layout (layout revision 2), at a 1.175 GHz core clock, and the speed grade `mps_1250_eco3`, ECO 3 made with new cells on the grade's layout, at 1.25 GHz. ECO 3 repairs two faults of a single core reset. Release 1.6 is not signed off in the requirements' sense: in its one run of `make signoff` from a clean checkout, all seven levels gave SIGNOFF PASS with the release bars, but one of the project's checks failed on a race in the make rules; it passed when run again after the fix, and the whole run was not made again (Status). The earlier levels (`mps`, `mps_eco1`, `mps_1250`, `mps_r2`, `mps_r2_eco2`) keep their databases and carry both faults: a page's last beat kept on offer across a core reset and taken after it stops the block until another reset, or sends a later page with another page's data, and a page sent again after a core reset carries a smaller stream sequence than its earlier copy, so a receiver that orders copies by sequence keeps the older data.
 
 ![Routed layout of layout revision 2, the delivered top's base, which ECO 2 and ECO 3 change in metal only](runs/mps_r2_routed.png)
 
-Each release's sources, layouts and hashes are in the release notes (`doc/release_notes.rst`) and its run record in `runs/`. ECO 3 is recorded in `runs/eco3.rst` and the release's runs in `runs/release-1.6.rst`. The earlier levels' figures are those of the release 1.5 run (`runs/release-1.5.rst`, `runs/signoff.csv`), and their layouts rebuilt unchanged in this work. ECO 3 builds on ECO 2's layout, so every earlier level's scripts and patches stay in the build. The block's own layout is `runs/mps_routed.png`, the grade's is in `runs/grade-1250.rst`.
+Each release's sources, layouts and hashes are in the release notes (`doc/release_notes.rst`) and its run record in `runs/`. ECO 3 is recorded in `runs/eco3.rst` and the release's runs in `runs/release-1.6.rst`. The earlier levels' figures are those of the release 1.5 run (`runs/release-1.5.rst`, `runs/signoff.csv`); the release 1.6 run rebuilt their layouts unchanged and gave each SIGNOFF PASS with the release bars again. ECO 3 builds on ECO 2's layout, so every earlier level's scripts and patches stay in the build. The block's own layout is `runs/mps_routed.png`, the grade's is in `runs/grade-1250.rst`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of each offered level at commit `ca4bdb3` (`signoff run signoff/LEVEL.toml --record`, which wrote their rows of `runs/signoff.csv`) and from the project's checks on the same build (`make eco3-checks`, `make grade3-checks`, `runs/release-1.6.rst`). Where a limit differs for the grade, its own follows.
+Figures come from the release run of `make signoff` in a clean checkout of `4205476` (`signoff run signoff/LEVEL.toml --release` on each level, `runs/release-1.6.rst`), whose figures lie within the bars of the rows that the whole runs at commit `ca4bdb3` wrote in `runs/signoff.csv`, and from the project's checks in the same run. Where a limit differs for the grade, its own follows.
 
 | Target | Limit (grade) | Delivered top (`mps_r2_eco3`) | Speed grade (`mps_1250_eco3`) | Source |
 |---|---|---|---|---|
@@ -48,11 +48,11 @@ Layout revision 2 is closed: the spare plan in the specification (section Spare 
 
 ECO 2 is closed: the Interface chapter's ECO 2 section, the RTL and bench patches in `eco2/`, six cases that each fail on the revision's RTL and two unchanged rows that pass on both, the metal-only stage on the revision's routed database with its frozen table (no cell added, removed, moved or resized, 11 nets rerouted), its equivalence and its refusal against the revision, and its hand-off views (`runs/eco2.rst`, design review SP-2 and SP-3).
 
-ECO 3 is closed on both offered levels: the two faults' rules in the Interface chapter (Stream, Resets and ECO 3) and the integration notes (Resets, ECO 3), the RTL and bench patches in `eco3/`, the two new cases and five reset cases that each fail on ECO 2's RTL, the page model with the receiver reset at a net reset and its variant that must fail, the metal-only stage on ECO 2's layout (no cell added, removed, moved or resized, 26 nets rerouted) and the new-cell stage on the grade's (16 cells added, none moved or removed, 28 nets), each layout's equivalence with ECO 3's synthesis and its refusal against the level below, the spliced netlist's equivalence, the project's checks and hand-off views of both, and SIGNOFF PASS for `mps_r2_eco3` and `mps_1250_eco3`, 29 passed each (`runs/eco3.rst`, `runs/release-1.6.rst`, design review E3-1 to E3-5).
+ECO 3 is closed on both offered levels: the two faults' rules in the Interface chapter (Stream, Resets and ECO 3) and the integration notes (Resets, ECO 3), the RTL and bench patches in `eco3/`, the two new cases and five reset cases that each fail on ECO 2's RTL, the page model with the receiver reset at a net reset and its variant that must fail, the metal-only stage on ECO 2's layout (no cell added, removed, moved or resized, 26 nets rerouted) and the new-cell stage on the grade's (16 cells added, none moved or removed, 28 nets), each layout's equivalence with ECO 3's synthesis and its refusal against the level below, the spliced netlist's equivalence, the project's checks and hand-off views of both, and SIGNOFF PASS for `mps_r2_eco3` and `mps_1250_eco3` with the release bars, 30 passed each (`runs/eco3.rst`, `runs/release-1.6.rst`, design review E3-1 to E3-5).
 
 Nothing is listed in `signoff/pending`.
 
-Not run in this work: the whole `make signoff` of all seven levels from a clean checkout (about five hours in four lanes). The two new levels were signed off from this work's build, and the five earlier levels, signed off in release 1.5, rebuilt with their released DEF hashes.
+Release 1.6 is not signed off in the requirements' sense, one run of `make signoff` in which every level gives SIGNOFF PASS and the project's checks pass. A clean checkout of `4205476` ran `make -j3 signoff SIGNOFF_BARS=--release`, with the levels of three lanes in the other order so that the offered levels ran first, which rebuilt all seven layouts with their released DEF hashes and gave SIGNOFF PASS with the release bars at every level (29 passed for `mps`, 30 for each of the other six). Every project check passed but one, the grade's ECO 3 refusal (`grade3-equivalence-unpatched`), which ran beside the equivalence check under `make -j` and lost its synthesis folder to it. Commit `d244115` runs those checks one after another, and `make grade3-checks` in a clean checkout of it, on the run's build, passed every line. The whole run was not made again at `d244115` (`runs/release-1.6.rst`).
 
 Known weaknesses, which fail no check:
 
@@ -86,7 +86,7 @@ Known weaknesses, which fail no check:
 | `make signoff-function` | bench, coverage and mutants through the sign-off command |
 | `make check-route` | gates the routed layout: macros, supply pins, grid, opens, router violations, constraints, and any negative slack not listed in `signoff/pending` for the level (`LEVEL:slack:ITEM`) |
 | `make model` | runs the protocol models (outside CI; needs rumur) |
-| `make signoff` | rebuilds the seven levels from a clean checkout to GDS and runs sign-off on each with the project's own checks, in four lanes side by side; `SIGNOFF_BARS=--release` adds the release bars (outside CI) |
+| `make signoff` | rebuilds the seven levels from a clean checkout to GDS and runs sign-off on each with the project's own checks, in four lanes side by side; `SIGNOFF_BARS=--release` adds the release bars (outside CI; 4 h 12 min on 15 cores in the release 1.6 run) |
 | `make eco1` | ECO 1: patches a copy of the sources, synthesizes it, and runs the ECO stage on the routed release database |
 | `make eco1-final`, `make eco1-handoff`, `make eco1-handoff-check` | the ECO layout's GDS and views, and its hand-off views in `build/mps_eco1/handoff/` with their read-back |
 | `make eco1-checks` | the own checks on the ECO layout: cell and clock reports, route and floorplan gates, equivalence and its refusal against the released RTL, scan shift, four-state check |
@@ -108,7 +108,7 @@ Known weaknesses, which fail no check:
 | `make check-chains-selftest` | the floorplan gate's refusal of chains out of balance within a domain |
 | `make signoff-record` | renews `runs/signoff.csv` from a whole run of each level, one after another |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs four groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1, the grade and both ECO 3 levels, ECO 1's bench on the released RTL and ECO 3's on ECO 2's, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, ECO 1's stage, and the block's early sign-off, gates, equivalence, scan shift, four-state check and self-tests; the grade's flow through detailed routing with its early sign-off, gates and equivalence; and, once ECO 1's stage has run, the mapping trials, the revision's flow through detailed routing with its floorplan and route gates, spare report and its self-test, equivalence and its self-test, then ECO 2's stage, route gate and equivalence, its bench, coverage and mutants, and its bench on the revision's RTL, then ECO 3's stage on ECO 2's layout with its route gate and equivalence. The grade's group goes on with ECO 3's stage on the grade's layout, its route gate and equivalence. Every level that CI builds has its early sign-off (`signoff run --early`) as a step that fails CI when it fails: the block and the grade on their placed layouts, the revision on its placed layout, and the four ECO levels on their ECO layouts (`make eco1-signoff-early`, `make eco2-signoff-early`, `make eco3-signoff-early`, `make grade3-signoff-early`), 54 steps in all. The landing of commit `5e62ade`, whose CI had 40 steps, passed in 87 minutes (5197 s). A run of `.ci/run` in a fresh clone of `4d4b045` with an empty HOME passed 53 of 54 steps in 49 minutes (2919 s): the grade's ECO 3 early sign-off failed for want of its design description in a clean build, which `7b37b6f` makes first, and the step passed when run again in that clone. Build output goes to `build/`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs four groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1, the grade and both ECO 3 levels, ECO 1's bench on the released RTL and ECO 3's on ECO 2's, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, ECO 1's stage, and the block's early sign-off, gates, equivalence, scan shift, four-state check and self-tests; the grade's flow through detailed routing with its early sign-off, gates and equivalence; and, once ECO 1's stage has run, the mapping trials, the revision's flow through detailed routing with its floorplan and route gates, spare report and its self-test, equivalence and its self-test, then ECO 2's stage, route gate and equivalence, its bench, coverage and mutants, and its bench on the revision's RTL, then ECO 3's stage on ECO 2's layout with its route gate and equivalence. The grade's group goes on with ECO 3's stage on the grade's layout, its route gate and equivalence. Every level that CI builds has its early sign-off (`signoff run --early`) as a step that fails CI when it fails: the block and the grade on their placed layouts, the revision on its placed layout, and the four ECO levels on their ECO layouts (`make eco1-signoff-early`, `make eco2-signoff-early`, `make eco3-signoff-early`, `make grade3-signoff-early`), 54 steps in all. The landing of commit `a1ec8eb` passed CI's 54 steps in 46 minutes (2771 s). A run of `.ci/run` in a fresh clone of `4d4b045` with an empty HOME passed 53 of 54 steps in 49 minutes (2919 s): the grade's ECO 3 early sign-off failed for want of its design description in a clean build, which `7b37b6f` makes first, and the step passed when run again in that clone. Build output goes to `build/`.
 
 ## Tools
 
