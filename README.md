@@ -108,7 +108,7 @@ Known weaknesses, which fail no check:
 | `make check-chains-selftest` | the floorplan gate's refusal of chains out of balance within a domain |
 | `make signoff-record` | renews `runs/signoff.csv` from a whole run of each level, one after another |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs four groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1, the grade and both ECO 3 levels, ECO 1's bench on the released RTL and ECO 3's on ECO 2's, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, ECO 1's stage, and the block's early sign-off, gates, equivalence, scan shift, four-state check and self-tests; the grade's flow through detailed routing with its early sign-off, gates and equivalence; and, once ECO 1's stage has run, the mapping trials, the revision's flow through detailed routing with its floorplan and route gates, spare report and its self-test, equivalence and its self-test, then ECO 2's stage, route gate and equivalence, its bench, coverage and mutants, and its bench on the revision's RTL, then ECO 3's stage on ECO 2's layout with its route gate and equivalence. The grade's group goes on with ECO 3's stage on the grade's layout, its route gate and equivalence. Every level that CI builds has its early sign-off (`signoff run --early`) as a step that fails CI when it fails: the block and the grade on their placed layouts, the revision on its placed layout, and the four ECO levels on their ECO layouts (`make eco1-signoff-early`, `make eco2-signoff-early`, `make eco3-signoff-early`, `make grade3-signoff-early`), 54 steps in all. The landing of commit `a1ec8eb` passed CI's 54 steps in 46 minutes (2771 s). A run of `.ci/run` in a fresh clone of `4d4b045` with an empty HOME passed 53 of 54 steps in 49 minutes (2919 s): the grade's ECO 3 early sign-off failed for want of its design description in a clean build, which `7b37b6f` makes first, and the step passed when run again in that clone. Build output goes to `build/`.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs four groups of steps side by side, each layout stage at four threads: the benches (bench, coverage and mutants through the sign-off command at each level's period for the block, ECO 1, the grade and both ECO 3 levels, ECO 1's bench on the released RTL and ECO 3's on ECO 2's, the start-state runs and the self-tests of the equivalence, floorplan and report checks); the block's flow at full size through detailed routing and the ECO stage, ECO 1's stage, and the block's early sign-off, gates, equivalence, scan shift, four-state check and self-tests; the grade's flow through detailed routing with its early sign-off, gates and equivalence; and, once ECO 1's stage has run, the mapping trials, the revision's flow through detailed routing with its floorplan and route gates, spare report and its self-test, equivalence and its self-test, then ECO 2's stage, route gate and equivalence, its bench, coverage and mutants, and its bench on the revision's RTL, then ECO 3's stage on ECO 2's layout with its route gate and equivalence. The grade's group goes on with ECO 3's stage on the grade's layout, its route gate and equivalence. Every level that CI builds has its early sign-off (`signoff run --early`) as a step that fails CI when it fails: the block and the grade on their placed layouts, the revision on its placed layout, and the four ECO levels on their ECO layouts (`make eco1-signoff-early`, `make eco2-signoff-early`, `make eco3-signoff-early`, `make grade3-signoff-early`), 54 steps in all. The landing of commit `a1ec8eb` passed CI's 54 steps in 46 minutes (2771 s). A run of `.ci/run` in a fresh clone of `f05c097` with an empty HOME passed 54 of 54 steps in 63 minutes (3767 s). Build output goes to `build/`.
 
 ## Tools
 
